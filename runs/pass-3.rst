@@ -101,5 +101,69 @@ All 21 are Rect Only markers on M5 at the via patches of three trunk nets
 The trunk rule now doubles the width on M6 and M7 only and the spacing on M4
 to M7. The route stage has not been run with that rule.
 
-Not reached in pass 3: the ECO stage, fill, the GDS, the hand-off views and
-sign-off.
+The third start, from the same reordered database with that rule, routed
+clean. Global routing used 21.9% of the tracks with no overflow (M5 14.7%,
+M6 9.3%, M7 0.4%). Setup read -86.3 ps (TNS -35.6 ns) on the routing
+estimates, and the repair (330 buffers, 840 resized cells of which 530 to a
+faster Vt, 300 hold buffers) left -11.3 ps (TNS -0.145 ns) and +10.0 ps of
+hold. The detailed router converged in eight iterations and 30 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations
+     - 42,867
+     - 10,362
+     - 8,646
+     - 370
+     - 13
+     - 2
+     - 2
+     - 0
+
+::
+
+   [INFO DRT-0267] cpu time = 05:20:04, elapsed time = 00:30:04, memory = 21002.01 (MB), peak = 22672.09 (MB)
+   Detailed route left 0 violations
+   Design area 38867 um^2 54% utilization.
+
+So the stalls of both earlier starts came from the double-width M5 on the
+trunk, whose via patches the router could not make legal, and not from the
+denser M5 straps or the added cells. The whole route stage took 59 minutes
+at 12 threads.
+
+ECO trial on the second start's database
+-----------------------------------------
+
+The ECO stage was run once on the second start's routed database (21 Rect
+Only markers left in it), in a trial folder beside the build and with three
+threads, to time its steps and read the extracted figures:
+
+::
+
+   ECO before: setup -72.0 ps (TNS -10497.2 ps, 300 endpoints) at SS, hold -10.8 ps
+   (TNS -95.0 ps, 26 endpoints) at FF, 52 and 112 slew misses at SS and FF
+   Resized bank_clock_buffer_3 from BUFx4_ASAP7_75t_L to BUFx8_ASAP7_75t_L for 85.4 ps of slew at SS
+
+Extracted setup was 53 ps worse than the estimate at global route (-18.7 ps),
+with the worst paths into the ECC encoders of way 0's write buffer
+(`gen_way[0].u_writes/gen_entry[*].entry_code`). Six of the eight macro clock
+buffers were at 85 to 86 ps of slew at SS and went from BUFx4 to BUFx8. The
+repair inserted 9 buffers on 8 slew nets, resized 275 cells (102 up, 173 to a
+faster Vt), swapped pins on 99 and cloned 9, which took setup to +5.1 ps on
+its own view (the changed nets without wire parasitics), and 72 hold buffers
+took hold to +5.0 ps. Legalization moved 317 cells by at most 4.8 um, and 824
+nets changed. The stage reached detailed routing after 450 s, where its
+memory grew past 23 GB beside the route stage's 23 GB, and it was stopped
+there so that the main build's route stage could go on. The ECO's detailed
+route therefore needs the machine to itself.
+
