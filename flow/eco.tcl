@@ -188,35 +188,20 @@ if {$antennas} {
   utl::error FLW 503 "$antennas antenna violations after global route, and the kit has no diode cell"
 }
 
-# Route the changed nets, if any
-# Detailed routing of a routed block can stop with DRT-1231 (a pin without an access point) on a net that the repair
-# did not touch. Destroy that net's wire too, from the pin that the log names, and route again.
-set access_nets {}
-for {set attempt 1} {[llength $rerouted]} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $eco_dir/drc.rpt -output_maze $eco_dir/maze.log -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
-    utl::error FLW 504 "detailed route failed on attempt $attempt: $message"
-  }
-  foreach {line pin} $pins {
-    if {[string match PIN/* $pin]} {
-      set net [[$block findBTerm [string range $pin 4 end]] getNet]
-    } else {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    }
-    if {[$net getWire] ne "NULL"} {
+# Route every net again from its guide, if any net changed
+# Routing the changed nets among the kept wires stalled at 1,211 violations, three quarters of them between nets
+# that the repair had not touched (run pass-3). Every multi-pin net keeps its guide, so every signal wire is destroyed
+# and the router starts as the route stage did.
+if {[llength $rerouted]} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      lappend access_nets [$net getName]
-      puts "Destroyed the wire of [$net getName] for DRT-1231 on $pin"
+      incr destroyed
     }
   }
+  puts "Destroyed the wires of $destroyed more nets"
+  detailed_route -output_drc $eco_dir/drc.rpt -output_maze $eco_dir/maze.log -verbose 1
 }
 report_elapsed "Detailed route"
 set antennas [check_antennas -report_file $eco_dir/antenna.rpt]
@@ -269,11 +254,7 @@ foreach {title counts} [list "Cells added" $added "Cells resized" $resized "Cell
     puts $summary [format "  %-48s %6d" $master $count]
   }
 }
-puts $summary "\nNets rerouted: [expr {[llength $rerouted] + [llength $access_nets]}]\
-  ([llength $rerouted] changed, [llength $access_nets] for pin access)"
-foreach name $access_nets {
-  puts $summary "  $name"
-}
+puts $summary "\nNets changed: [llength $rerouted][expr {[llength $rerouted] ? {, and every net routed again} : {}}]"
 puts $summary "\n[format {%-36s %10s %10s} Figure Before After]"
 foreach {key title} {setup_wns "Setup WNS at SS (ps)" setup_tns "Setup TNS at SS (ps)"
     setup_endpoints "Setup endpoints missed at SS" hold_wns "Hold WNS at FF (ps)" hold_tns "Hold TNS at FF (ps)"

@@ -167,3 +167,36 @@ memory grew past 23 GB beside the route stage's 23 GB, and it was stopped
 there so that the main build's route stage could go on. The ECO's detailed
 route therefore needs the machine to itself.
 
+ECO on the routed database
+--------------------------
+
+The ECO stage's first run on the clean routed database read, extracted:
+
+::
+
+   ECO before: setup -22.7 ps (TNS -1143.4 ps, 161 endpoints) at SS, hold 0.3 ps (TNS 0.0 ps, 0 endpoints) at FF,
+   38 and 50 slew misses at SS and FF
+
+It resized six macro clock buffers from BUFx4 to BUFx8 (85.0 to 86.5 ps of
+slew at SS), inserted 7 buffers on 6 slew nets, resized 35 cells, cloned one
+and swapped pins on 18 for setup (+5.1 ps on its own view), and added 8 hold
+buffers. 125 nets changed. Their wires were destroyed and the router was run
+on the block with every other wire kept. It started from 2,206 violations and
+stayed at 1,211 from its fifth iteration to its 64th (32 minutes):
+
+::
+
+   Detailed route left 1211 violations and 0 antenna violations
+   [ERROR FLW-0505] the ECO route left 1211 violations and 0 antenna violations
+
+Of the 1,211 markers (518 shorts, 366 end-of-line keep-outs, 149 corner
+spacings, 87 metal spacings and others, nearly all on M2 to M4), 912 lie
+between nets that the repair had not changed, on 493 such nets. The copying of
+the wires around the extraction was ruled out: a DEF written after the copies
+were put back was byte for byte the DEF of the routed database. The router
+does not reroute a kept wire that has no violation of its own at the start,
+and it would not settle the rest in 60 iterations. Every multi-pin net of the
+routed database keeps its global-route guide, so the ECO now destroys every
+signal wire once any net has changed, and the router starts from the guides
+as the route stage did.
+
