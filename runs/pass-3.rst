@@ -193,9 +193,8 @@ Of the 1,211 markers (518 shorts, 366 end-of-line keep-outs, 149 corner
 spacings, 87 metal spacings and others, nearly all on M2 to M4), 912 lie
 between nets that the repair had not changed, on 493 such nets. The copying of
 the wires around the extraction was ruled out: a DEF written after the copies
-were put back was byte for byte the DEF of the routed database. The router
-does not reroute a kept wire that has no violation of its own at the start,
-and it would not settle the rest in 60 iterations. Every multi-pin net of the
+were put back was byte for byte the DEF of the routed database. Why the
+router could not clear markers between kept wires was not found. Every multi-pin net of the
 routed database keeps its global-route guide, so the ECO now destroys every
 signal wire once any net has changed, and the router starts from the guides
 as the route stage did.
