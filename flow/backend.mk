@@ -13,7 +13,7 @@ KLAYOUT_EXE ?= $(shell command -v klayout)
 VT_FLAVOURS := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(FLOW_ROOT)/flow/config.mk)
 CELL_GDS := $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_OUT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(flavour))_220121a.gds)
 
-.PHONY: scan-replace scan cts reorder route eco finish gds views backend-checks check-stack check-clock scan-sim check-faults check-scan-faults signoff check-views check-views-lef check-views-slow check-views-fast check-views-faults
+.PHONY: scan-replace scan cts reorder route eco swap finish gds views backend-checks check-stack check-clock scan-sim check-faults check-scan-faults signoff check-views check-views-lef check-views-slow check-views-fast check-views-faults
 
 # Scan flop replacement, after the floorplan
 scan-replace: $(SCAN_REPLACED_DB)
@@ -80,11 +80,23 @@ $(ECO_DB): $(SLICE_BUILD)/eco/inputs.md5
 	rm -f $@
 	cd $(FLOW_ROOT) && $(OPENROAD_EXE) -exit -no_init -threads $(ROUTE_THREADS) -log $(SLICE_BUILD)/eco/eco.log flow/eco.tcl
 
+# Setup ECO by Vt swaps on the ECO database, which needs no routing
+SWAP_DB := $(SLICE_BUILD)/swap/swapped.odb
+
+swap: $(SWAP_DB)
+
+$(SLICE_BUILD)/swap/inputs.md5: flow-force | $(ECO_DB)
+	$(call write_stamp,$(ECO_DB) $(CONSTRAINTS) $(STAGE_TCL) $(FLOW_ROOT)/flow/eco_swap.tcl)
+
+$(SWAP_DB): $(SLICE_BUILD)/swap/inputs.md5
+	rm -f $@
+	$(OPENROAD_RUN) -log $(SLICE_BUILD)/swap/swap.log flow/eco_swap.tcl
+
 # Fill, final database, DEF, netlist and parasitics
 finish: $(FINAL_DB)
 
-$(FINAL_DIR)/inputs.md5: flow-force | $(ECO_DB)
-	$(call write_stamp,$(ECO_DB) $(CONSTRAINTS) $(STAGE_TCL) $(FLOW_ROOT)/flow/finish.tcl)
+$(FINAL_DIR)/inputs.md5: flow-force | $(SWAP_DB)
+	$(call write_stamp,$(SWAP_DB) $(CONSTRAINTS) $(STAGE_TCL) $(FLOW_ROOT)/flow/finish.tcl)
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.md5
 	rm -f $@

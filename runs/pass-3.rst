@@ -199,3 +199,71 @@ routed database keeps its global-route guide, so the ECO now destroys every
 signal wire once any net has changed, and the router starts from the guides
 as the route stage did.
 
+With every wire routed again, the ECO's router converged in nine iterations
+(42,733, 10,320 and down to 0 violations) and the stage took 39 minutes. The
+new wires cost setup what the repair had gained:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted
+     - Before the ECO
+     - After the ECO
+   * - Setup WNS at SS
+     - -22.7 ps
+     - -35.5 ps
+   * - Setup TNS at SS
+     - -1.143 ns
+     - -2.345 ns
+   * - Setup endpoints missed at SS
+     - 161
+     - 202
+   * - Hold WNS at FF
+     - +0.3 ps
+     - +5.0 ps
+   * - Slew misses at SS and FF
+     - 38 and 50
+     - 8 and 23
+
+The worst paths are still those into the ECC encoders of way 0's write
+buffer. The slew misses left are the loads of one net, `net10302`, a BUFx10
+driving 65 AND gates over about 40 um (54 to 68 fF), whose slew reads 326 ps
+at SS and 350 ps at FF against 320 ps. The ECO's setup repair had sized nine
+of those AND gates up to AND2x4, which raised the net's pin load.
+
+Setup after the ECO by Vt swaps
+-------------------------------
+
+A cell of another Vt has the same layout in ASAP7, so a Vt swap changes no
+wire and the ECO's extraction stays valid. A new stage (`flow/eco_swap.tcl`)
+reads the ECO's database and parasitics, lets the setup repair swap Vt and
+nothing else, and stops if any cell changed in another way. Its first run let
+the repair's footprint match take hold buffers (HB4xp67) to BUFx4, which the
+stage stopped on (FLW-0701), so hold buffers are now kept as they are. Its
+second run let the repair's last gasp size seven cells up, which it also
+stopped on, so the last gasp is off. Three trials on the same database, each
+in its own folder, settled what Vt swaps alone can reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells swapped
+     - Setup WNS at SS
+     - Endpoints missed
+   * - margin 5 ps
+     - 457
+     - -13.2 ps
+     - 85
+   * - margin 20 ps
+     - 757
+     - -13.1 ps
+     - 209
+   * - margin 5 ps, repair run three times
+     - 479
+     - -13.3 ps
+     - 76
+
+Every cell of the worst path is then SLVT, so the last 13 ps need sizing or
+buffers and therefore new wires. The stage keeps the 5 ps margin and one run.
+

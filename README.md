@@ -96,7 +96,7 @@ checks on a broken chain and a misconnected clock gate, which must fail.
 |---|---|
 | `make bench` | sign-off checks of the design description and every testbench run |
 | `make place` | synthesis, floorplan, scan flops, power grid and placement into `build/sf_slice/` |
-| `make gds` | chain stitching, clock tree, chain reordering, routing, the ECO, fill and the GDS |
+| `make gds` | chain stitching, clock tree, chain reordering, routing, the ECO and its Vt swaps, fill and the GDS |
 | `make signoff` | everything above from a clean checkout, the hand-off views, `signoff run` on the whole design and the project's own checks |
 | `make views` | timing models at both corners, the abstract LEF, the SDC, both netlists, parasitics and GDS in `build/sf_slice/views/` |
 | `make check-views` | the abstract against the layout and each timing model against the flat block (`check-views-faults` on bad inputs) |
