@@ -615,6 +615,35 @@ flops of large gates, and routing added 36 ps to the stock tree of run
 `pass-2`. The insertion delay is therefore expected near the 350 ps limit, and
 the trunk's length from the port to the way 3 channel sets it.
 
+On the final layout of run `pass-3`, with extracted parasitics, the clock
+check reads the following. The latest flop is `c_id[5]` of bank 4's path,
+and the insertion delay misses the limit by 46 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run pass-3, extracted
+     - SS
+     - FF
+   * - Flop arrival
+     - 296.8 to 396.1 ps, mean 328.1 ps
+     - 203.6 to 284.6 ps, mean 229.4 ps
+   * - Skew among flops
+     - 99.3 ps
+     - 80.9 ps
+   * - Macro clock pins ahead of the mean flop
+     - 40.3 to 76.8 ps
+     - 29.2 to 57.8 ps
+   * - Worst register clock pin slew
+     - 69.5 ps
+     - 58.2 ps
+
+The APB clock has no tree in this structure. The clock tree stage builds the
+core clock only, so `pclk` reaches its 94 sinks through the clock gates alone,
+13 registers hang on the port's net, and their clock pins see up to 113.6 ps
+of slew at TT. The next tree must give `pclk` a buffer at its port and cluster
+buffers of its own.
+
 The macros' clock pins are taken off the clock net before the tree is built.
 Each macro then gets its own buffer beside its clock pin, joined to the
 register tree at the point that puts the macro closest to 30 ps ahead of the

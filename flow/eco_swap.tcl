@@ -34,12 +34,24 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
 
+# Copy every wire aside
+# The global router's incremental update below destroys the wires of every net that it routes again, so the copies
+# go back after it.
+set copies {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend copies $net $copy [$net isWireOrdered] [$net isDisconnected]
+  }
+}
+
 # Swap cells on failing setup paths to a faster Vt, and nothing else
-# The last gasp of the repair sizes cells up and swaps pins, which would need new wires.
-# The resizer marks the nets of a swapped cell for the global router, which crashes without its state, so the
-# repair runs inside an incremental global route. The guides that it rewrites are not used again.
-# The repair counts a hold buffer (HB4xp67) and a plain buffer of another Vt as one footprint, so hold buffers stay
-# as they are.
+# The last gasp of the repair sizes cells up and swaps pins, which would need new wires. The resizer marks the nets
+# of a swapped cell for the global router, which crashes without its state, so the repair runs inside an incremental
+# global route. The repair also counts a hold buffer (HB4xp67) and a plain buffer of another Vt as one footprint, so
+# hold buffers stay as they are.
 set hold_buffers [get_cells -quiet -filter "ref_name =~ HB*"]
 puts "Kept [llength $hold_buffers] hold buffers"
 set_dont_touch $hold_buffers
@@ -48,6 +60,29 @@ repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -skip_pin
   -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 global_route -end_incremental
 unset_dont_touch $hold_buffers
+
+# Put every wire back
+set restored 0
+foreach {net copy ordered disconnected} $copies {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  } else {
+    incr restored
+  }
+  $copy attach $net
+  $net setWireOrdered $ordered
+  $net setDisconnected $disconnected
+}
+unset copies
+puts "Put back the wires of $restored nets that the global router had destroyed"
+
+# Stop on a net with pins and no wire
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    utl::error FLW 704 "net [$net getName] has no wire after the swaps"
+  }
+}
 
 # Stop on any change other than a swap between Vt flavours of one cell
 proc box {rect} {

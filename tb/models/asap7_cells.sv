@@ -20,7 +20,7 @@ module ICGx2_ASAP7_75t_L (
 endmodule
 
 // Clock gate that the clock tree stage swaps in, with the same function
-module ICGx4_ASAP7_75t_SL (
+module ICGx8DC_ASAP7_75t_SL (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
