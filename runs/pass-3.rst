@@ -267,3 +267,50 @@ in its own folder, settled what Vt swaps alone can reach:
 Every cell of the worst path is then SLVT, so the last 13 ps need sizing or
 buffers and therefore new wires. The stage keeps the 5 ps margin and one run.
 
+First sign-off of the release build
+-----------------------------------
+
+`make signoff SIGNOFF_ARGS=--record` was run on commit `39d4768` and stopped
+by hand after the IR check, once two faults of the build were known. What it
+had judged by then:
+
+::
+
+   FAIL  drc          3 of 4 items passed, 1127 s
+           fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances ...' at (40.99, 88.73)
+   FAIL  lvs          6 of 7 items passed, 1498 s
+           fail opens: 739 of 111893 nets open: gen_bank[1].u_bank/queue_override_valid (...)
+   FAIL  ir           2 of 3 items passed, 2325 s
+           fail pending/*: nothing fails under the pending row sf_slice:ir: remove the row
+
+The 739 open nets had no wire at all in the swap stage's database, while the
+ECO's database had none without one. The global router's incremental update,
+which the swap stage runs around the repair so that the resizer's callbacks
+find its state, destroys the wires of every net that it routes again. The
+stage now copies every wire aside and puts it back after the update (the
+copies were shown byte for byte exact on the routed database, see above), and
+it stops on any net with pins and no wire. That check fails on the broken
+database:
+
+::
+
+   [ERROR FLW-0704] net _0312_ has no wire after the swaps
+
+The static drop on the new grid is 0.27% on VDD and 0.26% on VSS at 78.8 mW
+(pass 2: 4.23% on VSS), so the IR row left `signoff/pending`. Structure,
+design, bench, equivalence, coverage, grid, gate-level simulation, mutants,
+macros, RTL match, crossings, placement and power passed. The one V1 marker
+lies in the front-end band and stays as a listed miss, since the ECO's router
+reported no violation there and nothing short of new wires can move it.
+
+Of the project's own checks, the floorplan, four-state, stack and view checks
+passed and the insertion delay failed as listed. The scan shift simulation did
+not compile the final netlist, since the behavioural model of the clock gate
+still had the tree's earlier master (ICGx4); with the model renamed to
+ICGx8DC the shift passed on all nine chains of the same netlist.
+
+A separate run of the clock and electrical checks on the same database
+(`signoff run --only clocks,ir,electrical` into its own folder) showed what
+the core clock's own tree left out: `pclk` drives 13 registers straight from
+its port, and 14 APB clock pins reach 113.6 ps of slew at TT.
+
