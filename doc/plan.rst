@@ -617,7 +617,7 @@ the trunk's length from the port to the way 3 channel sets it.
 
 On the final layout of run `pass-3`, with extracted parasitics, the clock
 check reads the following. The latest flop is `c_id[5]` of bank 4's path,
-and the insertion delay misses the limit by 46 ps.
+and the insertion delay misses the limit by 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -626,14 +626,14 @@ and the insertion delay misses the limit by 46 ps.
      - SS
      - FF
    * - Flop arrival
-     - 296.8 to 396.1 ps, mean 328.1 ps
-     - 203.6 to 284.6 ps, mean 229.4 ps
+     - 297.3 to 400.2 ps, mean 328.6 ps
+     - 204.1 to 288.0 ps, mean 229.8 ps
    * - Skew among flops
-     - 99.3 ps
-     - 80.9 ps
+     - 102.9 ps
+     - 83.9 ps
    * - Macro clock pins ahead of the mean flop
-     - 40.3 to 76.8 ps
-     - 29.2 to 57.8 ps
+     - 40.5 to 77.0 ps
+     - 29.3 to 58.0 ps
    * - Worst register clock pin slew
      - 69.5 ps
      - 58.2 ps

@@ -85,14 +85,14 @@ below the table explain the runs that decided something.
    * - `pass-3`
      - W = 2, frozen RTL less three unused functions; new outline, grid, own
        clock tree, buffered shift steps
-     - detailed route, 21 violations left (Rect Only on the trunk's M5)
-     - -18.7 at global route
-     - -0.619 at global route
-     - +10.0 at global route
+     - sign-off, release 1.0 (SIGNOFF OPEN)
+     - -13.2
+     - -0.159
+     - -34.0 (shift mode, one path)
      - 0
-     - 21
-     - 101,989 placed
-     - 15,395 after placement
+     - 0 (router); 1 V1.S.2 marker in the deck
+     - 109,688
+     - 16,315
    * - `ci`
      - W = 2, before the path fixes
      - placement for wirelength only, as CI runs it
@@ -114,5 +114,5 @@ Records
 * `trial-4.rst`: scan flops before placement and setup repair after it.
 * `pass-1.rst`: scan chains, clock tree, routing, GDS and the whole sign-off.
 * `pass-2.rst`: the same from the clock tree on, with the reorder stage fixed.
-* `pass-3.rst`: the changes for the pass-2 misses, from synthesis to detailed
-  routing, where the router stalled.
+* `pass-3.rst`: the changes for the pass-2 misses, the route stalls and their
+  cause, the ECO and its Vt swaps, and the sign-off of release 1.0.

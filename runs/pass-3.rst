@@ -314,3 +314,58 @@ A separate run of the clock and electrical checks on the same database
 the core clock's own tree left out: `pclk` drives 13 registers straight from
 its port, and 14 APB clock pins reach 113.6 ps of slew at TT.
 
+Sign-off of release 1.0
+-----------------------
+
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit `6e5a502`
+rebuilt the swap stage, fill, the GDS and the views, and ran the sign-off
+command and the project's own checks side by side in 62 minutes:
+
+::
+
+   SIGNOFF OPEN sf_slice (not signed off): 24 passed; open: drc, slack, clocks, electrical, goals;
+   not applicable: frozen, antenna, levels, faults, record
+   OWN CHECKS OPEN: every miss is listed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted
+     - Pass 2
+     - Pass 3, release 1.0
+   * - Setup at SS
+     - -7.6 ps, 4 endpoints
+     - -13.2 ps, 33 endpoints (TNS -0.159 ns)
+   * - Hold at FF
+     - -5.9 ps on SI pins
+     - met in func; -34.0 ps on `rst_n` in shift
+   * - Core insertion delay at SS
+     - 422.6 ps
+     - 400.2 ps (mean 328.6 ps, skew 102.9 ps)
+   * - Port register skew at SS
+     - 54.2 ps on 2 of 442
+     - 26.1 ps, none over 45.5 ps
+   * - Clock pin slew at TT
+     - 130.6 ps on 38 pins
+     - 113.6 ps on 14 APB pins (no pclk tree)
+   * - Data slew at SS and FF
+     - 59 and 93 pins up to 0.455 ns
+     - 8 and 23 pins up to 0.3516 ns, one net
+   * - Static IR drop
+     - VSS 4.23%
+     - VDD 0.27%, VSS 0.26% at 78.8 mW
+   * - DRC, LVS
+     - met
+     - one V1.S.2 marker; LVS met
+   * - Power
+     - 80.8 mW
+     - 78.8 mW
+
+LVS now passes with every wire in place. The one V1.S.2 marker stayed where
+the first sign-off of the build found it. The shift-mode hold miss on `rst_n`
+is new: the ECO repairs hold with the functional SDC only, and in shift mode
+the reset port's path to the synchronizer is timed against the tree's
+insertion delay. The pclk tree, a shorter core trunk, sizing with new wires
+for the last setup paths, and hold repair in both modes are the work of the
+next pass. The figures above are in `runs/signoff.csv`.
+

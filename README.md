@@ -9,43 +9,50 @@ sends back-invalidations for the victims. It is built in ASAP7 on a
 seven-metal stack (M1 to M7) for 1.1 GHz, with OpenROAD-flow-scripts through
 synthesis and the project's own Tcl stages after it.
 
-![Routed slice of run pass-2: front-end band in the west, four way columns of two banks each in the east](doc/images/sf_slice_routed.png)
+![Routed slice of run pass-3: front-end band in the west, four way columns of two banks each in the east, M7 supply straps and the clock tree](doc/images/sf_slice_routed.png)
 
-The picture is the routed database of run `pass-2` (made by
-`make picture-routed`). The design is **not signed off**, and release 1.0 has
-not been made: run `pass-3`, which carries the project's own clock tree, the
-new power grid and outline, the buffered shift steps and the ECO stage,
-ended detailed routing with 21 Rect Only markers on the trunk's double-width
-M5 wires (see `runs/pass-3.rst`; the trunk rule now widens M6 and M7 only) and
-has not been through sign-off. The signed-off figures are those of run `pass-2`, whose misses
-stand in `signoff/pending`.
+This is release 1.0 of the slice, from one `make signoff` run (run
+`pass-3`) on a clean checkout of commit `6e5a502`. The stages from synthesis
+to the routed ECO, whose inputs had not changed, came from the build folder of
+the same run. The design is **not signed off**: the sign-off command ended in
+SIGNOFF OPEN (24 checks passed, every miss listed), and the misses below stand
+in `signoff/pending` with their causes. The picture is the final
+database of that run (`make picture-routed`); `doc/images/sf_slice_clock.png`
+shows its clock tree by level (`make picture-clock`).
 
 ## Targets and results
 
+Every figure below is from run `pass-3` (release 1.0) unless its row names
+another run. Timing is extracted, with 5% OCV.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.909 ns, setup slack >= 0 | -7.6 ps on 4 endpoints (TNS -0.020 ns), extracted; -18.7 ps (TNS -0.619 ns) after repair at global route in `pass-3` | `pass-2`, `pass-3` |
-| Hold at FF | met | -5.9 ps on 7 to 8 shift-path endpoints, both modes, extracted | `pass-2` |
-| APB clock and scan shift | 100 MHz | met | `pass-2` |
-| Clock uncertainty | 27 ps setup, 10 ps hold | in the SDC, held by `signoff` | `pass-2` |
-| Port budgets | 364 ps, 455 ps on back-invalidation, 4 ns on APB | in the SDC; 2 of 442 port registers up to 54.2 ps from the mean clock arrival against 45.5 ps | `pass-2` |
-| Core insertion delay | at most 350 ps | 422.6 ps at SS and 324.3 ps at FF, extracted (stock tree); own tree on placement estimates: 401.8 ps latest and 343.3 ps mean at SS, 282.3 ps at FF | `pass-2`, `pass-3` |
-| SLVT share | at most 32% of cells | 16.4%; 15.1% after placement in `pass-3` | `pass-2`, `pass-3` |
-| Modes | functional and scan shift, full scan, clock gating | 19,105 scan flops in 9 chains, 250 clock gates with `scan_en` as test enable; the shift simulation passes on every chain | `pass-2` |
-| Outline and starting utilization | about 3:2, 52% | 329.24 x 219.51 um core, 52.03% with the scan flops | `pass-3` |
-| Pin sides | data west, APB and scan south | met | `pass-3` (floorplan check in CI) |
-| Static IR drop | at most 2.5% a rail | VSS 4.23% (29.6 mV) at 80.8 mW over the M7 pins; VDD 0.41% | `pass-2` |
-| Stack | nothing above M7 | met in the routed database and the GDS | `pass-2` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.909 ns, setup slack >= 0 | -13.2 ps on 33 of 40,718 endpoints (TNS -0.159 ns), into the ECC encoders of way 0's write buffer | `pass-3` |
+| Hold at FF | met | met in the functional mode; -34.0 ps at FF (-26.8 ps at SS) on one shift-mode path, `rst_n` into the first stage of the core reset synchronizer | `pass-3` |
+| APB clock and scan shift | 100 MHz | met, but `pclk` has no tree: 13 registers hang on the port's net and 14 APB clock pins reach 113.6 ps of slew at TT | `pass-3` |
+| Clock uncertainty | 27 ps setup, 10 ps hold | in the SDC, held by `signoff` | `pass-3` |
+| Port budgets | 364 ps, 455 ps on back-invalidation, 4 ns on APB | in the SDC; port register skew met | `pass-3` |
+| Core insertion delay | at most 350 ps | 400.2 ps at SS (mean 328.6 ps, skew 102.9 ps) and 288.0 ps at FF, the project's own tree; pass-2's stock tree gave 422.6 ps | `pass-3` |
+| Clock pin slew | at most 60 ps | core clock: one register pin at 69.5 ps at SS, 58.2 ps at FF; APB clock as above | `pass-3` |
+| Data slew | at most 0.32 ns | 8 pins over at SS (0.3275 ns), 23 at FF (0.3516 ns), the loads of one 65-load net | `pass-3` |
+| SLVT share | at most 32% of cells | 16.7% (18,368 of 109,688 cells) | `pass-3` |
+| Modes | functional and scan shift, full scan, clock gating | 19,105 scan flops in 9 chains, 380 clock gates with `scan_en` as test enable; the shift simulation passes on every chain | `pass-3` |
+| Outline and starting utilization | about 3:2, 52% | 329.24 x 219.51 um core (1.500), 52.03% with the scan flops; die 74,661 um2 against the 72,500 um2 goal | `pass-3` |
+| Pin sides | data west, APB and scan south | met | `pass-3` |
+| Static IR drop | at most 2.5% a rail | VDD 0.27%, VSS 0.26% at 78.8 mW over the M7 pins (pass-2: VSS 4.23%) | `pass-3` |
+| Stack | nothing above M7 | met in the routed database and the GDS | `pass-3` |
+| DRC and LVS | no class of error beyond a stock block's | LVS met; one V1 corner spacing marker (V1.S.2) in the windows judged | `pass-3` |
 | Lookup latency, idle slice | at most 8 cycles | 8 | testbench `test=workload` on the RTL |
 | Lookups per cycle | at least 0.97 | 0.9752 | testbench `test=workload` on the RTL, W = 2 |
 | Allocations per cycle | at least 0.97 of W/32 | 0.0615, 0.984 of 2/32 | testbench `test=workload` on the RTL, W = 2 |
 
 The statement of work plans about 50,000 placed cells. The full RTL
 synthesizes to 104,208 cells at two walk contexts, the fewest allowed, and
-routes to about 115,000 (114,590 in `pass-2`), because each bank path alone is
-about 5,850 cells; the Size and walk contexts section of `doc/plan.rst`
-derives the corrected planned size by unit. The runs table is in
-`runs/README.rst`, with a record of each run that decided something.
+the final layout holds 109,688 standard cells (the Vt count of the floorplan check) cells without taps and fill, because each bank
+path alone is about 5,850 cells; the Size and walk contexts section of
+`doc/plan.rst` derives the corrected planned size by unit. The runs table is
+in `runs/README.rst`, with a record of each run that decided something
+(`runs/pass-3.rst` for this release).
 
 ## What is closed and what is open
 
@@ -54,19 +61,21 @@ Closed: the specification (`doc/plan.rst`), the interface description
 review table (`doc/design_review.rst`), the reference model and its directed
 cases, the two Murphi models (`make model`), the full RTL, the testbench (all
 16 sign-off bench items, with every reset case of the statement of work mapped
-to a run in `doc/plan.rst`; mutants and coverage pass in CI), the four-state
-reset simulation, the constraints by mode, the seven-metal platform script, and
-the flow from synthesis to GDS with scan insertion, the clock tree, chain
-reordering, routing, the ECO stage, fill and the hand-off views with their
-check. In the sign-off of run `pass-2`, structure, crossings, equivalence, the
-RTL match, gate-level simulation, placement, grid, macros, DRC, LVS, corners,
-parasitics, power and the exceptions pass.
+to a run in `doc/plan.rst`; mutants and coverage pass), the four-state reset
+simulation, the constraints by mode, the seven-metal platform script, and the
+flow from synthesis to GDS with scan insertion, the project's own core clock
+tree, chain reordering, routing, the routed ECO and its Vt swaps, fill and the
+hand-off views with their check. In the release run's sign-off, lock, the rebuilt views, size, structure, design, bench, equivalence, coverage, mutants, gate-level simulation, the RTL match, crossings, LVS, placement, routing, grid, macros, corners, parasitics, constraints, SDC, exceptions, power and static IR drop pass, and so do the project's scan shift, four-state, floorplan, stack and view checks.
 
-Open, each with its figure in `signoff/pending`: setup and hold, the insertion
-delay and clock pin slew, port skew, data slew, the static drop on VSS, and the
-committed views, all of which wait for run `pass-3` to be signed off; the
-die-area goal, whose assumed cell area is 1,161 um2 under the measured one; and
-the walk time of review finding R12 (28 cycles against 24).
+Open, each with its figure and cause in `signoff/pending`:
+- setup at SS, -13.2 ps on 33 endpoints, which Vt swaps alone cannot close;
+- hold in shift mode on `rst_n` into the core reset synchronizer (-34.0 ps at FF);
+- the APB clock, which has no tree (clock pin slew and the port buffer check);
+- data slew on the loads of one 65-load net;
+- the core insertion delay (400.2 ps at SS) and one core clock pin at 69.5 ps of slew;
+- one DRC marker (V1.S.2) in the front-end band;
+- the die-area goal, whose assumed cell area is 1,161 um2 under the measured one;
+- the walk time of review finding R12 (28 cycles against 24).
 
 The RTL is frozen from commit `845979b`; the only change since, the removal of
 three package functions that no RTL calls, is named by the coverage report in
