@@ -12,12 +12,12 @@ ports and registers do is described in the interface description
 (Langholm-SF slice interface), and how the slice works is described in the
 specification (Langholm-SF slice specification).
 
-The block is not signed off. Run `pass-3` carries the present outline, power
-grid and clock tree, and it has not yet reached sign-off. The last signed-off
-layout is that of run `pass-2`, whose outline, grid and clock tree have since
-been replaced. Every figure that depends on the layout therefore stands in a
-table whose title names the run that made it, and the tables will be replaced
-from the release run. The misses that concern you are listed under Open items.
+The layout described here is that of run `pass-3`, which is release 1.0 of
+the block. Its sign-off ended in SIGNOFF OPEN, so the block is not signed
+off. Every check that failed is on the project's list of open items, and the
+misses that concern you are listed under Open items. Every figure that
+depends on the layout stands in a table or sentence that names the run that
+made it.
 
 Hand-off views
 --------------
@@ -68,12 +68,10 @@ and each timing model with the flat block.
      - One SDC file for each mode and the settings that both share.
 
 The abstract and both timing models are also kept in the repository under
-`views/`. These copies were written by the present `flow/views.tcl` from the
-final database of run `pass-2`, so they carry the pass-2 outline of
-327.51 x 219.78 um, its pin positions and its 30 M7 straps of each supply net.
-They do not match the outline and pin map of run `pass-3` given under Outline
-and pins, and they will be written again from the release database. Use them
-for early timing and routing studies only.
+`views/`. They were written by `make views` from the final database of run
+`pass-3`, and the sign-off of that run found them identical to the files of
+its own build folder. They therefore carry the outline, pin map and supply
+straps given under Outline and pins.
 
 The synthesis netlist (`build/sf_slice/synth/1_synth.v`) is not copied into
 the views folder. It is the reference of the sign-off's equivalence check.
@@ -99,9 +97,9 @@ The SDC drives every input, `clk` and `pclk` included, through a
 insertion delay and into every arc of the model, and `set_drive 0` does not
 clear a driving cell in OpenSTA. The model session therefore reads the SDC
 without its `set_driving_cell` commands and stops if any input has a slew
-other than zero. Models written with the driving cell in place had a `clk`
-insertion delay 11.59 ps higher at SS. Your own driver of `clk` is part of
-your clock tree, and you time it there.
+other than zero. In run `pass-2`, models written with the driving cell in
+place had a `clk` insertion delay 11.59 ps higher at SS. Your own driver of
+`clk` is part of your clock tree, and you time it there.
 
 `write_timing_model` also leaves out the SDC's port delays, loads and derates,
 so the models hold no on-chip variation derate, and you must apply your own at
@@ -110,29 +108,32 @@ characterised with ideal transitions on the inputs and clocks. The models
 have two further limits that you should allow for.
 
 * A model has no minimum clock-to-output delay, so a hold check at the top
-  level on a path from a slice output uses the latest output. In run `pass-2`
-  the earliest output at the SDC's loads is up to 28.4 ps (SS) and 19.8 ps
-  (FF) ahead of the model's figure.
+  level on a path from a slice output uses the latest output. In run `pass-3`
+  the earliest output at the SDC's loads is up to 39.0 ps (SS) and 23.4 ps
+  (FF) ahead of the model's figure, both on `binv_valid`.
 * An output table follows the delay of the last driver with load but not the
   delay of its wire to the pin. At the SDC's loads the flat block's
-  clock-to-output in run `pass-2` is up to 7.2 ps (SS) and 10.4 ps (FF) later
-  than the model's, on `binv_valid`, with a median of 0.7 ps.
+  clock-to-output in run `pass-3` is up to 6.1 ps (SS) and 9.3 ps (FF) later
+  than the model's, on `binv_addr[3]`, with a median of 0.8 ps.
 
-.. list-table:: Timing models, run pass-2
+.. list-table:: Timing models, run pass-3, release 1.0
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - `clk` insertion delay, rising edge
-     - 229.74 to 390.88 ps
-     - 177.36 to 303.02 ps
+     - 220.99 to 369.06 ps
+     - 152.48 to 268.06 ps
    * - `pclk` insertion delay, rising edge
-     - 82.07 to 97.60 ps
-     - 56.92 to 67.99 ps
-   * - Latest `clk` insertion delay with the SDC's driving cell left in
-     - 402.47 ps
-     - 308.88 ps
+     - 5.84 to 52.75 ps
+     - 6.92 to 42.94 ps
+   * - `clk` pin capacitance
+     - 2.57 fF
+     - 3.06 fF
+   * - `pclk` pin capacitance
+     - 22.16 fF
+     - 25.43 fF
    * - Figures compared with the flat block
      - 888
      - 888
@@ -141,7 +142,10 @@ have two further limits that you should allow for.
      - below 0.001 ps
 
 The insertion delays of a model carry no derate and no driving cell, so they
-are lower than those of the clock check under Clocks and modes.
+are lower than those of the clock check under Clocks and modes. The APB clock
+has no tree of its own in this release (see Open items), so `pclk` reaches 13
+registers straight from its port. Size your `pclk` driver for the pin
+capacitance in the table.
 
 View check
 ~~~~~~~~~~
@@ -157,12 +161,13 @@ delay, setup, hold and clock-to-output figure within 2 ps. An arc that only
 one side has is a failure. The clock-to-output figures at the SDC's loads and
 the earliest outputs are printed as notes and not judged.
 
-On run `pass-2` the abstract matched the layout in all 303 signal pins (193 on
-M4 on the west edge, 110 on M5 on the south edge) and in the 30 M7 straps of
-each supply net, and both models matched the flat block as listed above.
-`make check-views-faults` shows that the check fails on an abstract with one
-signal pin moved by 0.1 um and on a slow model with one setup figure raised
-by 10 ps.
+On run `pass-3` the abstract matched the layout in all 303 signal pins (193 on
+M4 on the west edge, 110 on M5 on the south edge) and in the 31 M7 straps of
+each supply net, its obstruction covered the layout on every layer, and both
+models matched the flat block as listed above. `make check-views-faults`
+showed on the views of run `pass-2` that the check fails on an abstract with
+one signal pin moved by 0.1 um and on a slow model with one setup figure
+raised by 10 ps. It was not run on the views of run `pass-3`.
 
 The check does not compare the netlists with the database or read a model
 into a top-level timing run through a wrapper netlist. The GDS layer stack is
@@ -179,13 +184,13 @@ APB pins. The core is sized from the synthesized cells with their scan flops
 and the eight macros, at a starting utilization of 52% (Floorplan section of
 the specification).
 
-.. list-table:: Outline, run pass-3 floorplan
+.. list-table:: Outline, run pass-3, release 1.0
    :header-rows: 1
 
    * - Figure
      - Value
    * - Die
-     - 333.56 x 223.83 um (74,661 um2)
+     - 333.56 x 223.83 um (74,660 um2)
    * - Core
      - 329.24 x 219.51 um (72,271 um2), inset 2.16 um from every die edge
    * - Starting utilization
@@ -597,7 +602,7 @@ case analysis, so no path from either pin is timed in any mode. You must
 hold both low in functional operation and let them settle before the clocks
 of a mode start. With `test_mode` high, both reset synchronizers are
 bypassed and the tester drives the resets directly. With `scan_en` high,
-every flop shifts and the 250 clock gates are open, because `scan_en` is
+every flop shifts and the 380 clock gates are open, because `scan_en` is
 their test enable.
 
 Core clock tree
@@ -624,14 +629,13 @@ arrival midway between the early and the late path. The clock check of
 `make check-clock` reports late arrivals, with the 5% late derate, at SS and
 FF only.
 
-The arrivals to balance against are those of the release run, which has not
-been made. The figures of run `pass-2` below are the last measured on a
-routed block, but they come from the clock tree that the present tree
-replaces. Those of run `pass-3` come from the present tree before routing, on
-placement estimates. In run `pass-2`, routing added 36 ps to the insertion
-delay.
+The figures below are those of the release run `pass-3`, on the final
+database with extracted parasitics, and they are the arrivals to balance
+against. The first four rows come from the sign-off's clocks check and the
+rest from the clock check. The shift mode gives the same arrivals as the
+functional mode in both checks.
 
-.. list-table:: Clock arrival from the clock pin, run pass-2, extracted
+.. list-table:: Clock arrival from the clock pin, run pass-3, release 1.0, extracted
    :header-rows: 1
 
    * - Figure
@@ -639,64 +643,51 @@ delay.
      - TT
      - FF
    * - Mean register arrival of `core_clk`, the reference of the port budgets
-     - 324.8 ps
-     - 270.4 ps
-     - 243.8 ps
-   * - Port registers farthest from that mean (limit 45.5 ps)
-     - 54.2 ps, 2 of 442 over
-     - 47.1 ps, 2 of 442 over
-     - 43.9 ps
+     - 303.5 ps
+     - 243.2 ps
+     - 212.5 ps
+   * - Port registers farthest from that mean (limit 45.45 ps)
+     - 26.1 ps, 0 of 442 over
+     - 22.5 ps, 0 of 442 over
+     - 20.8 ps, 0 of 442 over
    * - Mean register arrival of `apb_clk`
-     - 121.2 ps
-     - 92.2 ps
-     - 76.9 ps
+     - 86.7 ps
+     - 63.1 ps
+     - 51.6 ps
+   * - APB port registers farthest from that mean (limit 500 ps)
+     - 31.5 ps, 0 of 88 over
+     - 23.7 ps, 0 of 88 over
+     - 20.3 ps, 0 of 88 over
    * - Core flop arrival, late, earliest to latest
-     - 263.9 to 422.6 ps
+     - 297.3 to 400.2 ps
      - not run
-     - 200.8 to 324.3 ps
+     - 204.1 to 288.0 ps
    * - Mean core flop arrival, late
-     - 350.4 ps
+     - 328.6 ps
      - not run
-     - 262.6 ps
+     - 229.8 ps
+   * - Skew among the core flops, late
+     - 102.9 ps
+     - not run
+     - 83.9 ps
    * - Insertion delay, latest core clock pin (limit 350 ps)
-     - 422.6 ps
+     - 400.2 ps, over
      - not run
-     - 324.3 ps
+     - 288.0 ps
    * - Macro clock pins, late (estimates)
-     - 298.3 to 322.5 ps
+     - 251.6 to 288.1 ps, 40.5 to 77.0 ps ahead of the mean flop
      - not run
-     - 212.0 to 232.8 ps
-   * - Worst clock pin slew (limit 60 ps at TT)
-     - 131.8 ps, not judged
-     - 130.6 ps, 38 of 19,105 pins over
-     - 131.3 ps, not judged
-
-.. list-table:: Core clock arrival from the clock pin, run pass-3, placement estimates
-   :header-rows: 1
-
-   * - Figure
-     - SS
-     - FF
-   * - Core flop arrival, late, earliest to latest
-     - 313.2 to 401.8 ps
-     - 214.3 to 282.3 ps
-   * - Mean core flop arrival, late
-     - 343.3 ps
-     - 237.4 ps
-   * - Insertion delay, latest core clock pin (limit 350 ps)
-     - 401.8 ps
-     - 282.3 ps
-   * - Macro clock pins, late (estimates)
-     - 286.3 to 323.2 ps, 20.1 to 57.0 ps ahead of the mean flop
-     - 188.7 to 216.7 ps, 20.7 to 48.7 ps ahead of the mean flop
+     - 171.8 to 200.5 ps, 29.3 to 58.0 ps ahead of the mean flop
    * - Worst register or macro clock pin slew (limit 60 ps)
-     - 65.6 ps, 7 pins over
-     - 51.0 ps
+     - 69.5 ps, 1 pin over
+     - 113.6 ps on an APB register, 14 of 19,105 pins over
+     - 58.2 ps
 
 The macro arrivals are estimates, because the macro's clock pin load comes
-from its typical-only Liberty at every corner. Run `pass-3` has no figures at
-TT, for the APB clock or for the port registers, because its sign-off has not
-been run.
+from its typical-only Liberty at every corner. The clock check was not run
+at TT, and the TT slew is that of the sign-off's clocks check. For the spread
+of arrivals that a timing model gives at its `clk` and `pclk` pins, see the
+table under Timing models.
 
 Port budgets
 ------------
@@ -773,24 +764,29 @@ holds. The scan ports carry no functional data, but in functional mode each
 `scan_in` still reaches the first flop of its chain and the last flop of each
 chain still drives its `scan_out`. These ports are therefore budgeted at
 364 ps like the lookup ports, so that those paths stay timed against a real
-driver and load. Run `pass-2` was signed off with a functional delay of 0 on
-them.
+driver and load.
 
-.. list-table:: Port slack, run pass-2, extracted
+.. list-table:: Port slack, run pass-3, release 1.0, extracted
    :header-rows: 1
 
    * - Check
      - Worst slack
      - Where
    * - Output setup, functional, SS
-     - 210.5 ps
-     - `binv_valid`
+     - 151.2 ps
+     - `scan_out[5]`, from a row register of bank 5
    * - Output hold, functional, FF
-     - 28.2 ps
+     - 31.2 ps
      - `evt_ready`
    * - Setup, functional, TT, worst path of the block
-     - 136.4 ps
-     - from `binv_ready` into the walk's victim lock
+     - 126.8 ps
+     - from `binv_ready` into the move unit's back-invalidation output
+       register (`u_move/u_binv`)
+   * - Input hold, shift, FF
+     - -34.0 ps
+     - from `rst_n` into the first stage of the core reset synchronizer
+
+The hold miss on `rst_n` in the shift mode is listed under Open items.
 
 Power
 -----
@@ -841,51 +837,49 @@ the drop of your grid down to the block's M7 pins and the drop inside the
 block add, so the two levels share the 2.5%. At the 0.7 V of the power and
 IR analysis, 2.5% is 17.5 mV. The block's figures below are static drops with
 ideal supplies at every pin strap of each net, on the power of the testbench
-workload. They were measured on the grid of run `pass-2`. The drop of run
-`pass-3` has not been measured.
+workload.
 
-.. list-table:: Power and IR drop, run pass-2 (estimates)
+.. list-table:: Power and IR drop, run pass-3, release 1.0 (estimates)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Workload power, functional mode, TT, 0.7 V
-     - 80.8 mW
+     - 78.8 mW
    * - Share of the eight macros
-     - 57.4 mW, of which 25.4 mW comes from their typical-only Liberty and
-       32.0 mW from the sign-off limits' assumption of 4 mW a macro
+     - 57.4 mW, which includes the sign-off limits' assumption of 4 mW a
+       macro
    * - Supply current on each of `VDD` and `VSS`
-     - 115 mA (80.8 mW at 0.7 V)
+     - 113 mA (78.8 mW at 0.7 V)
    * - Static drop inside the block, `VDD`
-     - 0.41% (2.85 mV)
+     - 0.27% (1.86 mV), at the macro of bank 1, (134.9, 179.3) um
    * - Static drop inside the block, `VSS`
-     - 4.23% (29.6 mV), at a clock buffer whose rail had no via to M5 for
-       38 um
+     - 0.26% (1.84 mV), at a cell in the logic, (154.0, 85.9) um
    * - Left for your grid, `VDD`
-     - 2.09% (14.6 mV)
+     - 2.23% (15.6 mV)
    * - Left for your grid, `VSS`
-     - none, since the block alone was 1.73% (12.1 mV) over the limit
+     - 2.24% (15.7 mV)
 
 These figures are estimates. The macros' share rests on their typical-only
 Liberty and on the assumed 4 mW a macro, and the activity comes from a
-simulation without cell delays, so glitch power is left out. Until the drop
-of the present grid is measured, no split of the budget can be set for either
-net, and you should plan your grid for the 2.5% less the block's share that
-the release run will give.
+simulation without cell delays, so glitch power is left out. Plan your grid
+for the share left in the table, and keep a margin for the macros, whose real
+power is not known.
 
 Blockages and routing layers
 ----------------------------
 
 The block routes signals on M2 to M7 and its clock tree on M4 to M7, and the
-specification places the east-west buses across the macros on M6. In run
-`pass-3` every clock net is routed at twice the layers' spacing and the trunk
-at twice their width as well. In run `pass-2` the clock spacing rule did not
-take effect, so its clock nets had the normal spacing. Nothing lies above M7
-in the routed database or the GDS.
+specification places the east-west buses across the macros on M6. The 20 nets
+of the clock trunk (`clock_trunk_*`) are routed at twice the layers' spacing
+on M4 to M7 and at twice their width on M6 and M7, to lower the resistance of
+the trunk's long run from the `clk` pin. Every other clock net uses the
+default width and spacing. Nothing lies above M7 in the routed database or
+the GDS.
 
 The abstract obstructs M1 to M7 and the Vt layers over the block, so you can
-route across the block on M8 and above only. In the committed abstract of run
-`pass-2` the obstruction runs from (0, 0) to (325.35, 217.643) um, and the
+route across the block on M8 and above only. In the abstract of run `pass-3`
+the obstruction runs from (0, 0) to (331.398, 221.693) um, and the
 core-to-die margins along the east and north edges lie outside it and hold no
 shape of the block. The obstruction also covers the signal pins on M4 and M5,
 so your router must give a pin priority over an obstruction of the same
@@ -896,7 +890,7 @@ The macro halos lie inside the block and hold no rows and no cells. The block
 sets no halo around its own outline, and the margin between core and die
 edge is inside the outline.
 
-.. list-table:: Routed wire length by layer, run pass-2
+.. list-table:: Routed wire length by layer, run pass-3, release 1.0
    :header-rows: 1
 
    * - Layer
@@ -909,12 +903,18 @@ edge is inside the outline.
      - M7
    * - Wire (um)
      - 0
-     - 225,656
-     - 409,287
-     - 254,115
-     - 129,995
-     - 71,964
-     - 3,838
+     - 222,470
+     - 392,212
+     - 258,474
+     - 130,323
+     - 72,666
+     - 2,970
+
+The wires are those of the ECO stage, which routed every net again. The Vt
+swaps after it change no wire. The sign-off's routing check found no open,
+short or rule violation. It holds the trunk nets to the default spacing and
+not to their own rule, so their double spacing rests on the detailed router,
+which reported no violation.
 
 Scan
 ----
@@ -928,7 +928,9 @@ even length returns it unchanged. The chain lengths come from the layout,
 because the chains are cut again along the leaf nets of the clock tree, so
 you must take the inversion of each chain from the table of the run that you
 integrate. The buffers that the reorder stage puts on long shift steps do not
-invert. Runs `pass-2` and `pass-3` gave the same chain lengths.
+invert. Runs `pass-2` and `pass-3` gave the same chain lengths, and in run
+`pass-3` the scan shift simulation of the final netlist passed on all nine
+chains, which checks each chain's inversion.
 
 .. list-table:: Chains, runs pass-2 and pass-3
    :header-rows: 1
@@ -1070,7 +1072,7 @@ obstructions and fill, and the pins and obstructions of every master in use.
 On a GDS, run in Python with the KLayout module, it counts the shapes on the
 kit's GDS layers of V7, M8, V8, M9 and V9 (75, 80, 85, 90 and 95), which it
 reads from the kit's nine-metal KLayout technology. `make check-stack` runs it
-on the routed and final databases and on the GDS, and in run `pass-2` it
+on the routed and final databases and on the GDS, and in run `pass-3` it
 passed on all three. `make check-faults` shows that it fails on a GDS with an
 M8 shape and on a database with M8 wires and V7 vias, as it did in run
 `pass-1`.
@@ -1078,61 +1080,75 @@ M8 shape and on a database with M8 wires and V7 vias, as it did in run
 Open items
 ----------
 
-These misses stand in the sign-off's pending list and bear on integration.
-Each figure names its run. Run `pass-3` has not reached sign-off, so its
-figures are those of the stages that it has finished.
+The sign-off of run `pass-3` ended in SIGNOFF OPEN. 24 checks passed, and the
+checks drc, slack, clocks, electrical and goals are open, with every miss on
+the project's list of open items. Of the project's own checks, the insertion
+delay check failed, and the scan shift, four-state, floorplan, stack and view
+checks passed. The block is therefore not signed off, and the misses below
+bear on integration. The misses of run `pass-2` on functional hold, port
+register skew and the static drop on `VSS` are closed in this run.
 
-.. list-table:: Open items
+.. list-table:: Open items, run pass-3, release 1.0
    :header-rows: 1
 
    * - Item
      - Figure
      - What it means for you
    * - Setup at SS
-     - -7.6 ps on 4 endpoints (TNS -0.020 ns) inside bank 0 in run `pass-2`,
-       -10.4 ps (TNS -0.024 ns) after the repair at global routing in run
-       `pass-3`
-     - none at the ports, but the block does not yet meet 1.1 GHz
-   * - Hold at FF
-     - -5.9 ps on 7 flop scan inputs (SI pins) in the functional mode and 8 in
-       the shift mode, run `pass-2`
-     - shift at FF has no hold margin on those pins in the views of run
-       `pass-2`, and the ECO stage of run `pass-3` has not yet run
+     - -13.2 ps on 33 of 40,718 endpoints (TNS -0.159 ns), into the ECC
+       encoders of way 0's write buffer
+     - the core does not yet meet 1.1 GHz at SS, but every port path has
+       positive slack, so your budgets are not affected
+   * - Hold of `rst_n` in the shift mode
+     - -26.8 ps at SS and TT, -34.0 ps at FF, into the first stage of the
+       core reset synchronizer
+     - in the shift mode the tester must hold `rst_n` for at least 34.0 ps
+       after the clock edge, counted like every port delay from the mean
+       register arrival, and not the SDC's 0
    * - Insertion delay at SS
-     - 422.6 ps in run `pass-2`, 401.8 ps on placement estimates in run
-       `pass-3`, against 350 ps
+     - 400.2 ps against 350 ps, and 288.0 ps at FF
      - you balance against a later arrival than the specification's 350 ps,
-       and the figure will change
-   * - Port register skew
-     - 54.2 ps from the mean at SS against 45.5 ps, 2 of 442 registers, run
-       `pass-2`
-     - the port budgets do not hold exactly for those two registers
-   * - Clock pin slew
-     - 130.6 ps at TT against 60 ps on 38 pins in run `pass-2`, 65.6 ps at SS
-       on 7 pins on placement estimates in run `pass-3`
+       as given under Balancing
+   * - APB clock tree
+     - `pclk` has no tree and drives 13 registers straight from its port,
+       and 14 clock pins reach 113.6 ps of slew at TT against 60 ps
+     - your `pclk` driver sees the pin capacitance given under Timing models,
+       and the port has no buffer of its own inside the block
+   * - Core clock pin slew
+     - 69.5 ps at SS on one register clock pin against 60 ps
      - none at the ports
    * - Signal slew
-     - up to 0.455 ns against 0.32 ns on 59 pins at SS and 93 at FF, run
-       `pass-2`
+     - up to 0.3275 ns on 8 pins at SS, 0.3328 ns on 18 at TT and 0.3516 ns
+       on 23 at FF against 0.32 ns, all on the loads of one internal net
      - none at the ports
-   * - Static drop on `VSS`
-     - 4.23% against 2.5%, run `pass-2`, not measured in run `pass-3`
-     - no share of the supply budget can be set for your grid yet
+   * - DRC
+     - one V1 corner-to-corner spacing marker (V1.S.2) at (40.99, 88.73) um
+       in the front-end band
+     - your chip DRC will report this marker, and the sign-off deck judged
+       only part of the block (see What was run)
    * - Die area
-     - 74,661 um2 in run `pass-3` against the goal of 72,500 um2, because the
-       cells with their scan flops take 15,261 um2 and not the 14,100 um2
-       that the goal allowed for
+     - 74,660 um2 against the goal of 72,500 um2, because the cells with
+       their scan flops take 15,261 um2 and not the 14,100 um2 that the goal
+       allowed for
      - reserve the larger outline in your floorplan
-   * - Hand-off views
-     - the committed abstract and timing models are those of run `pass-2`
-     - their outline, pins and timing change with the release run
+   * - Walk time
+     - a mean walk of 28.12 cycles in the testbench workload against
+       24 cycles
+     - none at the ports, and the sustained allocation rate of 0.984 of rated
+       still meets its goal of 0.97
+
+The DRC deck also found 97,408 markers in 15 rules that the kit's stock
+blocks break as well. The sign-off does not judge them, but your chip DRC
+will report them unless it waives the same rules.
 
 What was run
 ------------
 
 Each layout figure in this guide was read from the tool's own output as
-listed here, in the run that its table names. The budgets, modes and reset
-times are those of the SDC files and the specification.
+listed here, in the run that its table names. Every figure of run `pass-3`
+comes from its release build, whose sign-off was run with
+`make signoff SIGNOFF_ARGS=--record` on the committed views. The budgets,
+modes and reset times are those of the SDC files and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -1140,59 +1156,61 @@ times are those of the SDC files and the specification.
    * - Figures
      - Made by
    * - Outline, utilization, front-end band (`pass-3`)
-     - the floorplan stage's log
+     - the floorplan stage's log and the sign-off's die area
    * - Pin map and supply pins (`pass-3`)
      - `scripts/pin_map.py` on a DEF written from the power grid stage's
        database, whose 303 signal pins equal those of the floorplan database
-       pin for pin
+       pin for pin, and whose signal pins and supply straps equal those of
+       the release abstract
    * - Power grid (`pass-3`)
      - the settings of the power grid stage (`flow/pdn.tcl`)
+   * - Timing model figures and their comparison with the block (`pass-3`)
+     - the Liberty of `make views` and `make check-views`
+       (`flow/views.tcl`, `scripts/check_views.py`) on the final database
    * - Mean register arrivals, port register skew, clock pin slew at TT
-       (`pass-2`)
+       (`pass-3`)
      - the sign-off's clocks check, at SS, TT and FF
-   * - Flop and macro arrivals, insertion delay (`pass-2`)
+   * - Flop and macro arrivals, insertion delay, clock pin slew at SS and FF
+       (`pass-3`)
      - `make check-clock` (`scripts/check_clock.tcl`) in both modes at SS
        and FF, on the extracted parasitics
-   * - Flop and macro arrivals, insertion delay, clock pin slew (`pass-3`)
-     - `scripts/check_clock.tcl` on the clock tree stage's database in the
-       functional mode at SS and FF, on placement estimates
-   * - Port slack, setup and hold (`pass-2`)
+   * - Port slack, setup and hold (`pass-3`)
      - the sign-off's slack check in both modes at SS, TT and FF
-   * - Setup after global routing (`pass-3`)
-     - the repair at global routing in the routing stage's log
-   * - Power, current, IR drop (`pass-2`)
+   * - Signal slew (`pass-3`)
+     - the sign-off's electrical check
+   * - Power, current, IR drop (`pass-3`)
      - the sign-off's power and IR checks on the activity of the testbench
        run `test=workload`, with the current as the power divided by 0.7 V
-   * - Wire length by layer (`pass-2`)
+   * - Wire length by layer, routing (`pass-3`)
      - the sign-off's routing check
+   * - DRC (`pass-3`)
+     - the sign-off's DRC check
    * - Chain lengths (`pass-2`, `pass-3`)
-     - the chain report of the reorder stage, and for run `pass-2` the scan
-       shift simulation (`scripts/scan_sim.sh`) of the final netlist, which
-       passed on all nine chains and checks each chain's inversion
-   * - Views, their comparison with the block (`pass-2`)
-     - `make views` and `make check-views` (`flow/views.tcl`,
-       `scripts/check_views.py`) on the final database
-   * - Stack (`pass-2`)
+     - the chain report of the reorder stage and the scan shift simulation
+       (`scripts/scan_sim.sh`) of the final netlist, which passed on all
+       nine chains and checks each chain's inversion
+   * - Stack (`pass-3`)
      - `scripts/check_stack.py` through `make check-stack`
    * - Seven-metal platform
      - the output lines of `flow/make_platform.py`
 
 The following were not run or were run in part:
 
-* Run `pass-3` past global routing. Its sign-off, its views, its port slack,
-  power and IR drop, its scan shift simulation and its clock figures on a
-  routed block are not yet made.
 * A timing model at TT and a timing model of the shift mode.
-* The clock check at TT, and in run `pass-3` in the shift mode. The sign-off's
-  clocks check gives the mean arrivals at TT for run `pass-2`.
+* The clock check at TT. The sign-off's clocks check gives the mean arrivals
+  and the clock pin slew at TT.
+* `make check-views-faults` and `make check-faults` on the release build.
+  The failures on bad inputs given under View check and Technology set-up
+  are those of earlier runs.
 * A dynamic IR drop analysis. The IR figures are static, with ideal supplies
   at the block's pins.
 * A top-level timing run that reads a model through a wrapper netlist.
-* In run `pass-2` the sign-off repeated only the checks that read the layout.
-  The checks of the design, the testbench, coverage and mutants, and the
-  sign-off goals, passed in run `pass-1` on the same RTL and testbench.
-* The DRC deck ran on 146 of the die's 726 windows, with the macros as black
+* The DRC deck ran on 157 of the die's 782 windows, with the macros as black
   boxes. The kit has no LVS deck, so LVS traced the GDS metal to the cells'
   pins without extracting devices. The kit has no antenna rules.
+* The sign-off's routing check held the trunk nets to the default spacing
+  and not to their own rule.
 * The equivalence and RTL checks compared the design with `scan_en` and
-  `test_mode` at 0 only, and did not compare the scan outputs.
+  `test_mode` at 0 only, and did not compare the scan outputs. In the RTL
+  check, 227 of 59,167 compare points rest on 20,000 random cycles and not
+  on a proof.

@@ -670,7 +670,7 @@ synthesized cells take 13,868 um2, and the scan flops add 1,393 um2, since
 each of the 19,105 SDFHx1 is 0.073 um2 larger than the DFFHQNx1 that it
 replaces. With the macros' 22,344 um2 that is 37,605 um2, so the core is
 329.24 by 219.51 um, both sides rounded down to whole sites and rows, and the
-die, with its 2.16 um margin, is 333.56 by 223.83 um (74,661 um2). The
+die, with its 2.16 um margin, is 333.56 by 223.83 um (74,660 um2). The
 floorplan check measures the utilization on the database with the scan flops
 in place, before the power grid.
 

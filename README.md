@@ -37,7 +37,7 @@ another run. Timing is extracted, with 5% OCV.
 | Data slew | at most 0.32 ns | 8 pins over at SS (0.3275 ns), 23 at FF (0.3516 ns), the loads of one 65-load net | `pass-3` |
 | SLVT share | at most 32% of cells | 16.7% (18,368 of 109,688 cells) | `pass-3` |
 | Modes | functional and scan shift, full scan, clock gating | 19,105 scan flops in 9 chains, 380 clock gates with `scan_en` as test enable; the shift simulation passes on every chain | `pass-3` |
-| Outline and starting utilization | about 3:2, 52% | 329.24 x 219.51 um core (1.500), 52.03% with the scan flops; die 74,661 um2 against the 72,500 um2 goal | `pass-3` |
+| Outline and starting utilization | about 3:2, 52% | 329.24 x 219.51 um core (1.500), 52.03% with the scan flops; die 74,660 um2 against the 72,500 um2 goal | `pass-3` |
 | Pin sides | data west, APB and scan south | met | `pass-3` |
 | Static IR drop | at most 2.5% a rail | VDD 0.27%, VSS 0.26% at 78.8 mW over the M7 pins (pass-2: VSS 4.23%) | `pass-3` |
 | Stack | nothing above M7 | met in the routed database and the GDS | `pass-3` |
