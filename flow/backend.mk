@@ -13,7 +13,7 @@ KLAYOUT_EXE ?= $(shell command -v klayout)
 VT_FLAVOURS := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(FLOW_ROOT)/flow/config.mk)
 CELL_GDS := $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_OUT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(flavour))_220121a.gds)
 
-.PHONY: scan-replace scan cts reorder route eco swap finish gds views backend-checks check-stack check-clock scan-sim check-faults check-scan-faults signoff check-views check-views-lef check-views-slow check-views-fast check-views-faults
+.PHONY: scan-replace scan cts reorder route eco swap patch finish gds views backend-checks check-stack check-clock scan-sim check-faults check-scan-faults signoff check-views check-views-lef check-views-slow check-views-fast check-views-faults
 
 # Scan flop replacement, after the floorplan
 scan-replace: $(SCAN_REPLACED_DB)
@@ -92,11 +92,23 @@ $(SWAP_DB): $(SLICE_BUILD)/swap/inputs.md5
 	rm -f $@
 	$(OPENROAD_RUN) -log $(SLICE_BUILD)/swap/swap.log flow/eco_swap.tcl
 
+# Patch ECO on the swapped database: one buffer on a setup path and V1 keep-outs in the clock gates, routed again
+PATCH_DB := $(SLICE_BUILD)/patch/patched.odb
+
+patch: $(PATCH_DB)
+
+$(SLICE_BUILD)/patch/inputs.md5: flow-force | $(SWAP_DB)
+	$(call write_stamp,$(SWAP_DB) $(CONSTRAINTS) $(STAGE_TCL) $(FLOW_ROOT)/flow/eco_patch.tcl)
+
+$(PATCH_DB): $(SLICE_BUILD)/patch/inputs.md5
+	rm -f $@
+	cd $(FLOW_ROOT) && $(OPENROAD_EXE) -exit -no_init -threads $(ROUTE_THREADS) -log $(SLICE_BUILD)/patch/patch.log flow/eco_patch.tcl
+
 # Fill, final database, DEF, netlist and parasitics
 finish: $(FINAL_DB)
 
-$(FINAL_DIR)/inputs.md5: flow-force | $(SWAP_DB)
-	$(call write_stamp,$(SWAP_DB) $(CONSTRAINTS) $(STAGE_TCL) $(FLOW_ROOT)/flow/finish.tcl)
+$(FINAL_DIR)/inputs.md5: flow-force | $(PATCH_DB)
+	$(call write_stamp,$(PATCH_DB) $(CONSTRAINTS) $(STAGE_TCL) $(FLOW_ROOT)/flow/finish.tcl)
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.md5
 	rm -f $@

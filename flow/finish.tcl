@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] stage.tcl]
 cd $project_root
 set ::clock_tree_built 1
-load_stage $build_dir/swap/swapped.odb
+load_stage $build_dir/patch/patched.odb
 set block [ord::get_db_block]
 set final_dir $build_dir/final
 file mkdir $final_dir

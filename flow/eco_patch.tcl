@@ -1,0 +1,323 @@
+# Patch ECO on the swapped database
+
+source [file join [file dirname [info script]] stage.tcl]
+cd $project_root
+set ::clock_tree_built 1
+load_stage $build_dir/swap/swapped.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set patch_dir $build_dir/patch
+file mkdir $patch_dir
+file delete -force $patch_dir/drc.rpt
+
+# Time as the ECO stage does
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+set_wire_rc -clock -layer M6
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Read the ECO stage's parasitics, which the Vt swaps left valid
+read_spef -corner slow $build_dir/eco/eco.spef
+read_spef -corner fast $build_dir/eco/eco.spef
+
+# Count the lines of a check report that miss their limit
+proc count_violations {scene args} {
+  utl::teeStringBegin
+  report_check_types {*}$args -violators -scenes $scene
+  return [regexp -all -line {\(VIOLATED\)\s*$} [utl::teeStringEnd]]
+}
+
+# Record setup at the slow corner, hold at the fast one and the slew misses at both
+proc record_figures {stage} {
+  global figures
+  puts "Timing $stage the patch, extracted"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  set entry [dict create]
+  foreach {name scene check} {setup slow max hold fast min} {
+    dict set entry ${name}_wns [expr {[sta::worst_slack_scene $scene $check] * 1e12}]
+    dict set entry ${name}_tns [expr {[sta::total_negative_slack_scene_cmd $scene $check] * 1e12}]
+    dict set entry ${name}_endpoints [count_violations $scene -${check}_delay -format end]
+    if {[dict get $entry ${name}_wns] < 0 && [dict get $entry ${name}_endpoints] == 0} {
+      utl::error FLW 801 "$name misses by [dict get $entry ${name}_wns] ps, but its report lists no endpoint"
+    }
+  }
+  foreach scene {slow fast} {
+    dict set entry slew_$scene [count_violations $scene -max_slew]
+  }
+  dict set figures $stage $entry
+  puts [format "Patch %s: setup %.1f ps (TNS %.1f ps, %d endpoints) at SS, hold %.1f ps (%d endpoints) at FF,\
+    %d and %d slew misses at SS and FF" $stage [dict get $entry setup_wns] [dict get $entry setup_tns] \
+    [dict get $entry setup_endpoints] [dict get $entry hold_wns] [dict get $entry hold_endpoints] \
+    [dict get $entry slew_slow] [dict get $entry slew_fast]]
+}
+record_figures before
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {input_pins slew cap fanout}
+
+# Find an instance by its name in the netlist
+proc find_instance {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 802 "the swapped database has no instance $name"
+  }
+  return $inst
+}
+
+# Note the nets whose wires the patch must route again
+# The global router tracks the nets that the edits below touch from here on.
+global_route -start_incremental
+set changed {}
+
+# Take the south loads of bank 5's queue override off its northern buffer
+# Placement buffered queue_override_valid from the OR2 beside its loads at y = 149 um through two buffers 42 um
+# north (place11333, place11328), and the 34-load net of the second runs back down. In run pass-4 the far pin of
+# that net saw 208 ps of slew and 68 ps of wire delay on the two paths that missed setup. A new buffer beside the
+# OR2 takes every load south of the midpoint between the OR2 and the northern buffer.
+set driver [find_instance {gen_bank[5].u_bank/u_queue/_3281_}]
+set first_buffer [find_instance {gen_bank[5].u_bank/place11333}]
+set north_buffer [find_instance {gen_bank[5].u_bank/place11328}]
+set feed [[$driver findITerm Y] getNet]
+set branch [[$north_buffer findITerm Y] getNet]
+set first_output [[$first_buffer findITerm Y] getNet]
+if {[[$first_buffer findITerm A] getNet] ne $feed || [[$north_buffer findITerm A] getNet] ne $first_output} {
+  utl::error FLW 803 "queue_override_valid of bank 5 is no longer buffered as in run pass-4"
+}
+set split_y [expr {([[$driver getBBox] yMin] + [[$north_buffer getBBox] yMin]) / 2}]
+set loads {}
+set sum_x 0
+set sum_y 0
+foreach iterm [$branch getITerms] {
+  if {[$iterm isInputSignal]} {
+    set box [[$iterm getInst] getBBox]
+    if {[$box yMin] < $split_y} {
+      lappend loads $iterm
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+    }
+  }
+}
+set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] patch_override_buffer]
+set south [odb::dbNet_create $block patch_override_south]
+[$buffer findITerm A] connect $feed
+[$buffer findITerm Y] connect $south
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $south
+}
+$buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+$buffer setPlacementStatus PLACED
+lappend changed [$feed getName] [$branch getName] [$south getName]
+puts "Moved [llength $loads] of [expr {[llength $loads] + [llength [$branch getITerms]] - 1}] loads of\
+  [$branch getName] to [$south getName], below y = [expr {$split_y / 1000.0}] um"
+
+# Keep router vias 23 nm from the V1 cuts inside the clock gates
+# The kit's LEF gives V1 a spacing of 18 nm, but its rule deck wants 23 nm corner to corner between two V1 cuts
+# with M2 end caps (V1.S.2). In run pass-4 the router dropped a V1 on the M1 of an ICG's CLK pin 10 nm across and
+# 18 nm up from the pin's own cut. An obstruction 5 nm larger on every side of each cut in the gate makes the
+# router's 18 nm mean 23 nm from the cut.
+set v1 [[$db getTech] findLayer V1]
+set keepouts 0
+set gate_masters {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_masters [$inst getMaster]
+  }
+}
+foreach master [lsort -unique $gate_masters] {
+  set cuts {}
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $v1} {
+      lappend cuts $box
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $v1} {
+          lappend cuts $box
+        }
+      }
+    }
+  }
+  foreach box $cuts {
+    odb::dbBox_create $master $v1 [expr {[$box xMin] - 5}] [expr {[$box yMin] - 5}] [expr {[$box xMax] + 5}] \
+      [expr {[$box yMax] + 5}]
+    incr keepouts
+  }
+}
+puts "Added $keepouts V1 keep-outs to [llength [lsort -unique $gate_masters]] clock gate masters"
+
+# Legalize the new buffer, with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ne $buffer && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Route the changed nets globally
+foreach name $changed {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $patch_dir/congestion.rpt
+set antennas [check_antennas -report_file $patch_dir/antenna_global.rpt]
+if {$antennas} {
+  utl::error FLW 804 "$antennas antenna violations after global route, and the kit has no diode cell"
+}
+
+# Route every net again from its guide
+# Among the kept wires the changed nets stalled at 37 markers, 11 of them the vias at the new keep-outs, which the
+# router did not move. With every data net near the new buffer routed again as well, the route stalled at 2,477.
+# With every wire destroyed the router starts as the routing stage did, and the ECO stage's route of this kind
+# converged.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "Destroyed the wires of $destroyed nets"
+detailed_route -output_drc $patch_dir/drc.rpt -output_maze $patch_dir/maze.log -verbose 1
+report_elapsed "Detailed route"
+set antennas [check_antennas -report_file $patch_dir/antenna.rpt]
+
+# Stop on a net with pins and no wire
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    utl::error FLW 805 "net [$net getName] has no wire after the patch"
+  }
+}
+
+# Count what the router left
+set drc 0
+if {[file exists $patch_dir/drc.rpt]} {
+  set report [open $patch_dir/drc.rpt]
+  set drc [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "Detailed route left $drc violations and $antennas antenna violations"
+if {$drc || $antennas} {
+  save_stage $patch_dir/patch_failed.odb
+  utl::error FLW 806 "the patch route left $drc violations and $antennas antenna violations, listed in $patch_dir"
+}
+
+# Write the database before extraction rewrites the wires
+report_design_area
+save_stage $patch_dir/patched.odb
+
+# Copy every wire aside, with each net's ordering flags
+proc copy_wires {} {
+  set copies {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create [ord::get_db_block]]
+      $copy append $wire
+      lappend copies $net $copy [$net isWireOrdered] [$net isDisconnected]
+    }
+  }
+  return $copies
+}
+
+# Put the copied wires back in place of what extraction or the global router left
+proc restore_wires {copies} {
+  foreach {net copy ordered disconnected} $copies {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $copy attach $net
+    $net setWireOrdered $ordered
+    $net setDisconnected $disconnected
+    $net destroyParasitics
+  }
+}
+
+# Extract and report after the route
+set copies [copy_wires]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $patch_dir/patched.spef
+read_spef -corner slow $patch_dir/patched.spef
+read_spef -corner fast $patch_dir/patched.spef
+restore_wires $copies
+unset copies
+record_figures routed
+
+# Swap cells on failing setup paths to a faster Vt, as the swap stage does
+# A full route moves every wire, so endpoints that the swap stage had closed can miss by a few picoseconds again.
+# A swap keeps the cell's layout and pins, so the wires and the extraction stay valid.
+set swaps 0
+if {[dict get $figures routed setup_wns] < 0} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set copies [copy_wires]
+  set hold_buffers [get_cells -quiet -filter "ref_name =~ HB*"]
+  set_dont_touch $hold_buffers
+  global_route -start_incremental
+  repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+  global_route -end_incremental
+  unset_dont_touch $hold_buffers
+  restore_wires $copies
+  unset copies
+  if {[llength [$block getInsts]] != [dict size $masters]} {
+    utl::error FLW 810 "the Vt swaps added or removed cells"
+  }
+  foreach inst [$block getInsts] {
+    set old [dict get $masters [$inst getName]]
+    set new [[$inst getMaster] getName]
+    if {$old ne $new} {
+      regsub {_ASAP7_75t_[A-Z]+$} $old {} old_cell
+      regsub {_ASAP7_75t_[A-Z]+$} $new {} new_cell
+      if {$old_cell ne $new_cell} {
+        utl::error FLW 809 "[$inst getName] went from $old to $new, which is not a Vt swap"
+      }
+      incr swaps
+    }
+  }
+  save_stage $patch_dir/patched.odb
+}
+puts "Swapped $swaps cells to a faster Vt"
+record_figures after
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -through [get_pins -of_objects [get_nets patch_override_south]] \
+  -fields {input_pins slew cap fanout}
+
+# Summarize the patch
+set summary [open $patch_dir/patch_changes.txt w]
+puts $summary "# Written by flow/eco_patch.tcl from [file tail $build_dir]/swap/swapped.odb"
+puts $summary "\nCells added: 1 (patch_override_buffer, BUFx6f_ASAP7_75t_SL)"
+puts $summary "Loads moved from [$branch getName] to patch_override_south: [llength $loads]"
+puts $summary "V1 keep-outs added to the clock gates: $keepouts"
+puts $summary "Nets routed again: every net"
+puts $summary "Cells swapped to a faster Vt after the route: $swaps"
+puts $summary "\n[format {%-28s %10s %10s %10s} Figure Before Routed After]"
+foreach {key title} {setup_wns "Setup WNS at SS (ps)" setup_tns "Setup TNS at SS (ps)"
+    setup_endpoints "Setup endpoints missed at SS" hold_wns "Hold WNS at FF (ps)"
+    hold_endpoints "Hold endpoints missed at FF" slew_slow "Slew misses at SS" slew_fast "Slew misses at FF"} {
+  set values {}
+  foreach stage {before routed after} {
+    set value [dict get $figures $stage $key]
+    lappend values [expr {[string is integer $value] ? $value : [format %.1f $value]}]
+  }
+  puts $summary [format {%-28s %10s %10s %10s} $title {*}$values]
+}
+puts $summary "\nDetailed route violations: $drc, antenna violations: $antennas"
+close $summary
+report_elapsed "Wrote $patch_dir/patch_changes.txt:"
