@@ -1,0 +1,123 @@
+Pass 5: patch ECO for the last setup paths and the V1 corner markers
+====================================================================
+
+Pass 5 keeps every stage of pass 4 up to the Vt swaps and adds one stage on
+the swapped database, the patch ECO (`flow/eco_patch.tcl`, `make patch`),
+for the two misses of pass 4 that new wires could mend: setup on two endpoints
+of bank 5 and two V1.S.2 markers. Fill, the GDS and the views then read the
+patched database.
+
+Setup on bank 5
+---------------
+
+The two endpoints that missed (`c_syndrome[4]` and `c_parity` of bank 5, -6.8
+and -6.0 ps) share a net of 34 loads. Placement had buffered
+`queue_override_valid` from its OR2 at y = 149 um through two buffers 42 um
+north (`place11333`, `place11328`), close to a few far loads, and the second
+buffer's net ran back down to the loads beside the OR2. The timer's own lines
+on the swapped database, extracted:
+
+::
+
+     4   12.46   34.92   56.59  634.52 v gen_bank[5].u_bank/u_queue/_3281_/Y (OR2x6_ASAP7_75t_SL)
+                 41.11    7.97  642.49 v gen_bank[5].u_bank/place11333/A (BUFx6f_ASAP7_75t_SL)
+     3    4.36   13.49   25.07  667.56 v gen_bank[5].u_bank/place11333/Y (BUFx6f_ASAP7_75t_SL)
+    34   49.68   69.95   23.23  690.97 v gen_bank[5].u_bank/place11328/Y (BUFx6f_ASAP7_75t_SL)
+                208.04   67.61  758.58 v gen_bank[5].u_bank/_3800_/A (NAND2x2_ASAP7_75t_SL)
+
+The far pin saw 208 ps of slew and 68 ps of wire delay, and the NAND2 behind
+it took 46 ps. The patch places a new buffer (`patch_override_buffer`,
+BUFx6f) beside the OR2 and moves to it the 24 loads south of the midpoint
+between the OR2 and the northern buffer. On the patched database the path to
+`c_parity` through the new buffer has 87.4 ps of slack:
+
+::
+
+     5   13.87   36.57   58.16  640.12 v gen_bank[5].u_bank/u_queue/_3281_/Y (OR2x6_ASAP7_75t_SL)
+                 37.57    3.32  643.44 v patch_override_buffer/A (BUFx6f_ASAP7_75t_SL)
+    24   34.33   53.89   39.21  682.65 v patch_override_buffer/Y (BUFx6f_ASAP7_75t_SL)
+
+V1 corner markers
+-----------------
+
+Both V1.S.2 markers of pass 4 lie in an ICGx8DC clock gate. In each, the
+router dropped a V1 on the M1 of the gate's CLK pin, 10 nm across and 18 nm
+up from one of the pin's own V1 cuts, so the corners stand 20.6 nm apart. The
+kit's LEF gives V1 a cut spacing of 18 nm, which that meets, and the rule
+deck wants 23 nm corner to corner between two cuts with M2 end caps. The
+final DEF of pass 4 held five such vias at the 430 gates (the deck's windows
+held two of them), and six more at exactly 18 nm in line with a cut, which
+the deck allows.
+
+The patch adds a V1 obstruction 5 nm larger on every side than each of the 19
+V1 cuts of the gate master, so that the router's 18 nm to the obstruction
+means at least 23 nm to the cut.
+
+Routing the patch
+-----------------
+
+Two routes among the kept wires failed before the stage took its final form.
+In both, the detailed router first stopped with DRT-1231 on a pin of a net
+that the patch had not touched:
+
+::
+
+   [ERROR DRT-1231] Pin gen_bank\[0\].u_bank/row_data\[181\]$_DFF_P_/SE does not have access point
+
+and ran on once that net's wires were destroyed as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Nets routed again
+     - Violations by iteration
+     - Result
+   * - 1
+     - the three changed nets and the scan enable net above
+     - 123, 49, 48, 39, 39, 37, then 37 to the 60th iteration
+     - stalled: the 11 vias at the new keep-outs, which the router did not
+       move, and 26 shorts and spacing markers of the changed nets with their
+       neighbours in bank 5's channel
+   * - 2
+     - as trial 1, with the 11 clock nets of those vias and the 5,075 data
+       nets with a pin within 10 um of the changed nets' pins
+     - 6,032, 2,823, 2,695, 2,484, then 2,477 to the 64th iteration
+     - stalled, with 1,375 markers inside the region and 1,102 outside it
+   * - stage
+     - every net, from its guide, as the ECO stage routes
+     - 51,846, 10,920, 9,248, 436, 23, 1, 1, 0
+     - clean in 27 minutes
+
+As in passes 3 and 4, the router could not clear markers between new and kept
+wires, so the stage destroys every wire and the router starts from the guides.
+The stage then swaps cells to a faster Vt if setup misses after extraction;
+it found nothing to swap. The whole stage took 37 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted
+     - Before the patch
+     - After the patch
+   * - Setup WNS at SS
+     - -6.8 ps
+     - +2.8 ps
+   * - Setup TNS at SS
+     - -0.013 ns
+     - 0
+   * - Setup endpoints missed at SS
+     - 2
+     - 0
+   * - Hold WNS at FF
+     - +1.2 ps
+     - +3.3 ps
+   * - Slew misses at SS and FF
+     - 0 and 0
+     - 0 and 0
+   * - Router violations
+     - 0
+     - 0
+
+The worst setup endpoint is now `c_syndrome[2]` of bank 1 (+2.8 ps), on a path
+that the patch did not change. Its wires moved in the full route.
