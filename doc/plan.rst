@@ -633,30 +633,32 @@ halves its resistance. The latest flop (331.7 ps) is 18 ps inside the 350 ps lim
 leaves room for the 5% early-late spread on the common trunk (about 10 ps) and
 for routing detours on the local nets.
 
-On the final layout of run `pass-4`, with extracted parasitics, the clock
-check reads the following in both modes. The latest flop is `binv_line[22]`
-of walk context 0 at SS, 21.2 ps inside the limit.
+On the final layout of run `pass-5`, with extracted parasitics, the clock
+check reads the following in both modes. The patch ECO of that run routed
+every clock net again from its guide, so these figures differ slightly from
+those of run `pass-4` (328.8 ps at SS). The latest flop is `binv_line[22]` of
+walk context 0 at SS, 20.4 ps inside the limit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run pass-4, extracted
+   * - Figure, run pass-5, extracted
      - SS
      - FF
    * - Flop arrival
-     - 248.6 to 328.8 ps, mean 294.8 ps
-     - 167.8 to 241.6 ps, mean 210.2 ps
+     - 250.0 to 329.6 ps, mean 295.5 ps
+     - 169.4 to 242.2 ps, mean 210.9 ps
    * - Skew among flops
-     - 80.2 ps
-     - 73.7 ps
+     - 79.6 ps
+     - 72.8 ps
    * - Macro clock pins ahead of the mean flop
-     - 26.4 to 44.6 ps
-     - 22.8 to 32.0 ps
+     - 25.7 to 44.2 ps
+     - 21.9 to 31.4 ps
    * - Worst register clock pin slew
-     - 48.1 ps
-     - 38.7 ps
+     - 46.2 ps
+     - 35.4 ps
    * - Worst slew in the tree (a clock gate's clock pin)
-     - 98.8 ps
+     - 98.7 ps
      - 91.7 ps
 
 The APB clock has a tree of the same form below one tap. A root buffer at the

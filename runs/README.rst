@@ -104,6 +104,17 @@ below the table explain the runs that decided something.
      - 0 (router); 2 V1.S.2 markers in the deck
      - 109,614
      - 16,346
+   * - `pass-5`
+     - as pass-4; patch ECO on the swapped database (one buffer, V1
+       keep-outs in the clock gate, every net routed again)
+     - sign-off, release 1.2 (SIGNOFF OPEN on the die-area goal only)
+     - +2.8
+     - 0
+     - +3.3
+     - 0
+     - 0 (router and deck)
+     - 109,615
+     - 16,346
    * - `ci`
      - W = 2, before the path fixes
      - placement for wirelength only, as CI runs it
@@ -129,3 +140,6 @@ Records
   cause, the ECO and its Vt swaps, and the sign-off of release 1.0.
 * `pass-4.rst`: the new clock trunk and APB tree, the failed route with clock
   nets on M6 and M7 only, the ECO and the sign-off of release 1.1.
+* `pass-5.rst`: the patch ECO for the last setup paths and the V1 corner
+  markers, its two failed routes among kept wires, and the sign-off of
+  release 1.2.

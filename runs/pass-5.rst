@@ -121,3 +121,65 @@ it found nothing to swap. The whole stage took 37 minutes.
 
 The worst setup endpoint is now `c_syndrome[2]` of bank 1 (+2.8 ps), on a path
 that the patch did not change. Its wires moved in the full route.
+
+Sign-off of release 1.2
+-----------------------
+
+Before the release run, `signoff run --only drc` on the patched GDS, in its
+own folder, passed with no V1.S.2 marker in the 157 windows that the deck
+judged, so the slack and V1.S.2 rows left the pending list.
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit `ce19ceb`
+found every stage up to date, because no stage's inputs had changed since
+`make patch`, `make gds` and `make views` had built them from the same flow
+files. The sign-off command and the project's own checks then ran side by
+side, and the whole run took 71 minutes:
+
+::
+
+   SIGNOFF OPEN sf_slice (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+   OWN CHECKS PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted
+     - Pass 4, release 1.1
+     - Pass 5, release 1.2
+   * - Setup at SS
+     - -6.8 ps, 2 endpoints (TNS -0.013 ns)
+     - +2.8 ps
+   * - Hold at FF
+     - +1.2 ps in both modes
+     - +3.3 ps in both modes
+   * - Core insertion delay at SS
+     - 328.8 ps (mean 294.8 ps, skew 80.2 ps)
+     - 329.6 ps (mean 295.5 ps, skew 79.6 ps)
+   * - Core insertion delay at FF
+     - 241.6 ps
+     - 242.2 ps
+   * - Register clock pin slew at TT
+     - 41.4 ps
+     - 37.4 ps
+   * - Port register skew at SS
+     - 30.9 ps
+     - 30.8 ps
+   * - Data slew
+     - 0.2958 ns at worst
+     - 0.2936 ns at worst
+   * - Static IR drop, VDD and VSS
+     - 0.29% and 0.30% at 79.3 mW
+     - 0.29% and 0.30% at 79.3 mW
+   * - DRC (V1.S.2 markers)
+     - 2
+     - 0
+   * - SLVT share
+     - 16.6%
+     - 16.6% (18,195 of 109,615 cells)
+
+The sign-off's worst setup path starts at `wb_lookup_slot[0]` of bank 1 and
+ends at its `c_syndrome[2]`, the same kind of path in another bank. What
+stays open: the die-area goal (74,660 um2 against 72,500, whose assumed cell
+area is under the measured one) and the walk time (28.1 cycles against 24).
+The deck judged 157 of the die's 782 windows, so the other windows were not
+checked. The router's own check and the sign-off's routing check cover the
+whole die.
