@@ -183,3 +183,14 @@ area is under the measured one) and the walk time (28.1 cycles against 24).
 The deck judged 157 of the die's 782 windows, so the other windows were not
 checked. The router's own check and the sign-off's routing check cover the
 whole die.
+
+After the release run, `make check-faults` on the pass-5 final database
+showed again that the stack, clock and scan checks fail on their bad inputs
+and pass on the clean cases:
+
+::
+
+   check-faults: every check failed on its bad input and passed on the clean cases
+
+The views check was not run on bad views of this pass (`make
+check-views-faults` was last run on the views of pass 2).
