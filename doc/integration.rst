@@ -1151,6 +1151,11 @@ signal slew is 0.2936 ns at SS against 0.32 ns.
        24 cycles
      - none at the ports, and the sustained allocation rate of 0.984 of rated
        still meets its goal of 0.97
+   * - M6 and M7 width rule on the clock trunk (M6.W.3 and its M7 twin)
+     - two M6.W.3 markers at (278.67, 160.72) and (279.02, 160.72) um, found
+       by a second draw of DRC windows after the release run
+     - your chip DRC can report up to ten such markers, at the ends of five
+       short trunk segments inside the block
 
 The walk time is not judged by a sign-off check. It stands on the project's
 list of open items with the testbench figure above. The DRC deck also found
@@ -1158,6 +1163,16 @@ list of open items with the testbench figure above. The DRC deck also found
 sign-off does not judge them, but your chip DRC will report them unless it
 waives the same rules. The deck judged 157 of the die's 782 windows, so a
 marker outside those windows would not have been found (see What was run).
+
+A second draw of 157 windows (`signoff run --only drc --seed 7`), run on the
+release layout after the release run, found two markers of rule M6.W.3, which
+forbids an M6 edge across the wire whose length is an even multiple of the
+32 nm minimum width, on a shape narrower than 641 nm. The clock trunk is
+routed at 64 nm on M6 and M7, and a trunk segment shorter than 641 nm ends in
+such an edge at both ends. The final DEF holds three such segments on M6 (352,
+448 and 352 nm long, with their extensions) and two on M7 (320 and 256 nm), of
+the 71 trunk segments at 64 nm. The draw saw the one at (278.70 to 278.99,
+160.72) um. The block is not corrected for them in this release.
 
 What was run
 ------------

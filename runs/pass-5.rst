@@ -194,3 +194,27 @@ and pass on the clean cases:
 
 The views check was not run on bad views of this pass (`make
 check-views-faults` was last run on the views of pass 2).
+
+A second draw of DRC windows
+----------------------------
+
+After the release run, `signoff run --only drc --seed 7` on the same GDS, in
+its own folder, judged another 157 windows and failed:
+
+::
+
+   fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (278.67, 160.72) in sf_slice, (279.02, 160.72) in sf_slice; stock blocks have none
+
+The rule flags an edge across an M6 shape narrower than 641 nm whose length is
+an even multiple of the 32 nm minimum width. The trunk rule routes the
+`clock_trunk_*` nets at 64 nm on M6 and M7, so a trunk segment shorter than
+641 nm has such an edge at both ends. The marked shape is a 352 nm segment of
+`clock_trunk_tap_channel23_n_net`. The final DEF holds three trunk segments
+that short on M6 and two on M7 (the deck's M7 rule is the same across the
+wire), of 71 trunk segments at 64 nm, so the block can hold up to ten such
+markers. The trunk has had this width since pass 3, and whether the layouts
+of passes 3 and 4 held segments that short was not checked. The release
+run's draw of windows held none of them. A trunk width of three times the minimum
+(96 nm), or a trunk route without segments that short, would clear them; this
+pass did not run either. The release run's verdict stands, since its own draw
+passed, but the block is not clean under every draw of windows.

@@ -77,6 +77,14 @@ Open, each with its figure and cause in `signoff/pending`:
   utilization with the measured cells);
 - the walk time of review finding R12 (28 cycles against 24).
 
+A second draw of DRC windows after the release run (`signoff run --only drc
+--seed 7`) found two M6.W.3 markers at one end of a short clock trunk segment:
+the trunk's 64 nm width is an even multiple of the minimum width, which the
+deck forbids on a shape under 641 nm long. Five trunk segments are that short,
+so the block can hold up to ten such markers. The release run's own draw
+passed, so they are not in `signoff/pending`; `runs/pass-5.rst` gives the
+cause and the fix, which no run has taken yet.
+
 The RTL is frozen from commit `845979b`; the only change since, the removal of
 three package functions that no RTL calls, is named by the coverage report in
 its commit (see the RTL freeze section of `doc/plan.rst`).
