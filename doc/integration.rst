@@ -1172,7 +1172,10 @@ routed at 64 nm on M6 and M7, and a trunk segment shorter than 641 nm ends in
 such an edge at both ends. The final DEF holds three such segments on M6 (352,
 448 and 352 nm long, with their extensions) and two on M7 (320 and 256 nm), of
 the 71 trunk segments at 64 nm. The draw saw the one at (278.70 to 278.99,
-160.72) um. The block is not corrected for them in this release.
+160.72) um. The block is not corrected for them in this release. The flow
+after release 1.2 routes the trunk at 96 nm, three times the minimum width,
+and a trial of that route passed both draws. A later release will be built
+with it.
 
 What was run
 ------------

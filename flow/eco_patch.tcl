@@ -177,6 +177,18 @@ if {$antennas} {
   utl::error FLW 804 "$antennas antenna violations after global route, and the kit has no diode cell"
 }
 
+# Widen the trunk rule to three times the minimum width
+# At 64 nm, twice the minimum, a trunk segment shorter than 641 nm ends in an edge that M6.W.3 and M7.W.3 forbid
+# (an even multiple of the minimum width across a narrow shape). The final DEF of run pass-5 held five such segments.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach name {M6 M7} {
+  set layer_rule [$trunk_rule getLayerRule [[$db getTech] findLayer $name]]
+  if {$layer_rule eq "NULL"} {
+    utl::error FLW 811 "the trunk rule has no width on $name"
+  }
+  $layer_rule setWidth 96
+}
+
 # Route every net again from its guide
 # Among the kept wires the changed nets stalled at 37 markers, 11 of them the vias at the new keep-outs, which the
 # router did not move. With every data net near the new buffer routed again as well, the route stalled at 2,477.

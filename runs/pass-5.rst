@@ -218,3 +218,40 @@ run's draw of windows held none of them. A trunk width of three times the minimu
 (96 nm), or a trunk route without segments that short, would clear them; this
 pass did not run either. The release run's verdict stands, since its own draw
 passed, but the block is not clean under every draw of windows.
+
+Trunk width after the release
+-----------------------------
+
+After the release run, the patch stage sets the trunk rule's width on M6 and
+M7 to 96 nm, three times the minimum, before its full route. A trial of the
+changed stage on the same swapped database, in a build folder of its own
+(trial `trunk-96`), routed clean in nine iterations (52,006, 10,914, 9,265,
+558, 23, 3, 2, 2 and 0 violations). Its finish stage and GDS were run by hand
+with the commands of the flow, and `signoff run --only drc` on that GDS, with
+a copy of the configuration that names the trial's files, passed on the
+default draw of windows and on seed 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted
+     - Release 1.2 (64 nm trunk)
+     - Trial `trunk-96`
+   * - Setup WNS at SS
+     - +2.8 ps
+     - +0.4 ps (`c_syndrome[1]` of bank 5)
+   * - Hold WNS at FF
+     - +3.3 ps
+     - +3.3 ps
+   * - Core insertion delay at SS, functional mode
+     - 329.6 ps (mean 295.5 ps, skew 79.6 ps)
+     - 325.0 ps (mean 291.7 ps, skew 78.8 ps)
+   * - M6.W.3 markers, seed 7 draw
+     - 2
+     - 0
+
+The trial's setup and hold come from the stage's own extraction, and its
+insertion delay from the clock check at SS in the functional mode only. The
+sign-off's timing, the other checks and the views were not run on the trial.
+Release 1.2 stays the layout of commit `ce19ceb`, and the next `make
+signoff` rebuilds from the patch stage with the wider trunk.

@@ -82,8 +82,11 @@ A second draw of DRC windows after the release run (`signoff run --only drc
 the trunk's 64 nm width is an even multiple of the minimum width, which the
 deck forbids on a shape under 641 nm long. Five trunk segments are that short,
 so the block can hold up to ten such markers. The release run's own draw
-passed, so they are not in `signoff/pending`; `runs/pass-5.rst` gives the
-cause and the fix, which no run has taken yet.
+passed, so they are not in `signoff/pending`. Since the release, the patch
+stage routes the trunk at 96 nm, three times the minimum width. A trial of
+that stage on the same database passed both draws of windows with setup at
++0.4 ps, but the whole sign-off has not yet run on it, so release 1.2 stays
+the layout of commit `ce19ceb` (`runs/pass-5.rst`).
 
 The RTL is frozen from commit `845979b`; the only change since, the removal of
 three package functions that no RTL calls, is named by the coverage report in
