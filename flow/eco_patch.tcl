@@ -268,11 +268,12 @@ restore_wires $copies
 unset copies
 record_figures routed
 
-# Swap cells on failing setup paths to a faster Vt, as the swap stage does
-# A full route moves every wire, so endpoints that the swap stage had closed can miss by a few picoseconds again.
-# A swap keeps the cell's layout and pins, so the wires and the extraction stay valid.
+# Swap cells on setup paths under the margin to a faster Vt, as the swap stage does
+# A full route moves every wire, so endpoints that the swap stage had closed can come within a picosecond of the
+# limit or miss it again. A swap keeps the cell's layout and pins, so the wires and the extraction stay valid.
 set swaps 0
-if {[dict get $figures routed setup_wns] < 0} {
+set setup_margin 5
+if {[dict get $figures routed setup_wns] < $setup_margin} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -281,7 +282,7 @@ if {[dict get $figures routed setup_wns] < 0} {
   set hold_buffers [get_cells -quiet -filter "ref_name =~ HB*"]
   set_dont_touch $hold_buffers
   global_route -start_incremental
-  repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
   global_route -end_incremental
   unset_dont_touch $hold_buffers
@@ -306,6 +307,9 @@ if {[dict get $figures routed setup_wns] < 0} {
 }
 puts "Swapped $swaps cells to a faster Vt"
 record_figures after
+if {[dict get $figures after hold_wns] < 0 && [dict get $figures routed hold_wns] >= 0} {
+  utl::error FLW 811 "the Vt swaps made hold miss at FF ([dict get $figures after hold_wns] ps)"
+}
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -through [get_pins -of_objects [get_nets patch_override_south]] \
