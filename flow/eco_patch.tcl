@@ -308,7 +308,7 @@ if {[dict get $figures routed setup_wns] < $setup_margin} {
 puts "Swapped $swaps cells to a faster Vt"
 record_figures after
 if {[dict get $figures after hold_wns] < 0 && [dict get $figures routed hold_wns] >= 0} {
-  utl::error FLW 811 "the Vt swaps made hold miss at FF ([dict get $figures after hold_wns] ps)"
+  utl::error FLW 812 "the Vt swaps made hold miss at FF ([dict get $figures after hold_wns] ps)"
 }
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end

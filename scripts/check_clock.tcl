@@ -8,14 +8,14 @@ foreach {name fallback} {CLOCK_DB "" CLOCK_MODE func CLOCK_CORNER slow CLOCK_LIM
   set setting($name) [expr {[info exists ::env($name)] ? $::env($name) : $fallback}]
 }
 if {$setting(CLOCK_DB) eq "" || ![file exists $setting(CLOCK_DB)]} {
-  utl::error FLW 500 "CLOCK_DB names no database: '$setting(CLOCK_DB)'"
+  utl::error FLW 900 "CLOCK_DB names no database: '$setting(CLOCK_DB)'"
 }
 if {![dict exists {slow SS fast FF} $setting(CLOCK_CORNER)]} {
-  utl::error FLW 501 "CLOCK_CORNER is '$setting(CLOCK_CORNER)', not slow or fast"
+  utl::error FLW 901 "CLOCK_CORNER is '$setting(CLOCK_CORNER)', not slow or fast"
 }
 set sdc [expr {$setting(CLOCK_SDC) ne "" ? $setting(CLOCK_SDC) : "$project_root/constraints/sf_slice_$setting(CLOCK_MODE).sdc"}]
 if {![file exists $sdc]} {
-  utl::error FLW 502 "mode '$setting(CLOCK_MODE)' has no SDC $sdc"
+  utl::error FLW 902 "mode '$setting(CLOCK_MODE)' has no SDC $sdc"
 }
 set limit $setting(CLOCK_LIMIT_PS)
 set sink_limit $setting(CLOCK_SLEW_LIMIT_PS)
@@ -99,13 +99,13 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   }
 }
 if {[llength $missing]} {
-  utl::error FLW 503 "[llength $missing] clock pins have no core_clk arrival, first [lindex $missing 0]"
+  utl::error FLW 903 "[llength $missing] clock pins have no core_clk arrival, first [lindex $missing 0]"
 }
 if {[llength $macros] != 8} {
-  utl::error FLW 504 "found [llength $macros] macro clock pins on core_clk, not 8"
+  utl::error FLW 904 "found [llength $macros] macro clock pins on core_clk, not 8"
 }
 if {![llength $flops]} {
-  utl::error FLW 505 "found no flop on core_clk"
+  utl::error FLW 905 "found no flop on core_clk"
 }
 
 # Insertion delay and skew
