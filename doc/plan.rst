@@ -498,6 +498,57 @@ before `presetn` takes effect, so no run sees such a write dropped. Both runs
 with a random start use Verilator seed 1 and therefore start from the same
 state.
 
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants from the whole RTL and 20 from
+its control logic. In the release 1.3 run four survived (24, 31, 92 and 100
+of the draw). The `+test=onebank` run now ends with the case `held bank`,
+which catches mutant 100. In it walk 1 chooses a free candidate while its
+level-two read of bank 2 still waits behind queries that hold that bank, and
+bank 2 then gets one free cycle in which the read's credit returns just as
+walk 1 takes its next miss. A walk that still requests that read (the mutant)
+moves an occupant to a position of the old walk, and the predicted
+back-invalidation never arrives. The kill rests on that exact cycle: a later
+change of the pipeline's timing would leave the case checking correct
+behaviour without exposing the mutant.
+
+The other three survivors change no behaviour at the ports, for these
+reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it is equivalent
+   * - 24, `result_id` bit 3 held at 1 in walk 0's level-two compare for
+       candidate 3 on bank 2
+     - Walk 0 only sends way 1 the identifiers 1, 4, 11 and 14 and a re-read
+       of its choice, which is one of them, and the other requesters carry
+       other identifier bits, so identifier 7 never returns on bank 2 and the
+       compare is false in both versions.
+   * - 31, `write_pointer` bit 0 held at 1 in the move unit's write
+       arbiter
+     - The pointer is reset to 0 and follows a one-hot grant, so it is 0, 1
+       or 2. At 0 the other branch is taken, at 1 the bit is already set, and
+       at 2 requester 0's distance goes from 1 to 0, which leaves the
+       comparison with 2 false.
+   * - 92, `main_result_valid` of bank 0 held at 1 in the enable of way 0's
+       stage-T result register
+     - The front end reads that register only for a lookup at stage M. The
+       pipeline from H to M is fixed, a lookup always wins its bank, and
+       initialization never overlaps a lookup, so the valid bit was set
+       whenever the register is read, and it holds the same value in both
+       versions.
+
+`signoff run --only mutants` with the new case, in its own folder, caught 19
+of 20 mutants of the control logic, against 18 of 20 in the release run, and
+28 of 30 of the whole RTL as before (two others of that draw proved
+equivalent by the check itself). A bounded check of the write arbiter alone, outside
+the repository, found the original and mutated grants of mutant 31 equal by
+k-induction. The reasons for mutants 24 and 92 were worked out from the RTL
+and were not proved.
+
 Clocks and modes
 ----------------
 
@@ -579,8 +630,11 @@ front-end taps and the wire to the way 3 channel taps are equally long, about
 178 um each. The front node, at the middle of the band, drives the band's four
 taps. The east node, in the gap between ways 1 and 2, drives the four channel
 taps and the gap tap. Every clock net above the leaves is routed on M5 to M7,
-so its horizontal runs are on M6, and the trunk at twice the width and spacing
-of M6 and M7, which gives its horizontal runs about 6 ohm/um. At that
+so its horizontal runs are on M6. The trunk has twice the minimum spacing on
+M6 and M7 and three times the minimum width (96 nm) in the final route, which
+gives its horizontal runs about 4 ohm/um. Twice the minimum width would be
+even, and the rule deck forbids an even multiple of the minimum width across
+an M6 or M7 shape shorter than 641 nm, which several trunk segments are. At that
 resistance a BUFx16f stage is fastest at about 200 um of wire, so no run of
 the trunk (152 um to the branch point, then 71 to 108 um) has a repeater. Only
 the gap tap is nearer its node than the others, by about 108 um of wire, so its
@@ -628,38 +682,38 @@ The delay budget by level at SS, with the 5% late derate, is as follows.
      - 296 ps mean, 330 ps at most
 
 These are placement estimates of run `pass-4` with every clock net above the
-leaves as M6 at default width, so they overstate the trunk, whose double width
-halves its resistance. The latest flop (331.7 ps) is 18 ps inside the 350 ps limit, which
+leaves as M6 at default width, so they overstate the trunk, whose wire at
+three times the minimum width has a third of that resistance. The latest flop (331.7 ps) is 18 ps inside the 350 ps limit, which
 leaves room for the 5% early-late spread on the common trunk (about 10 ps) and
 for routing detours on the local nets.
 
-On the final layout of run `pass-5`, with extracted parasitics, the clock
+On the final layout of run `pass-6`, with extracted parasitics, the clock
 check reads the following in both modes. The patch ECO of that run routed
-every clock net again from its guide, so these figures differ slightly from
-those of run `pass-4` (328.8 ps at SS). The latest flop is `binv_line[22]` of
-walk context 0 at SS, 20.4 ps inside the limit.
+every clock net again from its guide with the trunk at 96 nm, so these figures
+differ slightly from those of run `pass-5` (329.6 ps at SS). The latest flop
+is `binv_line[22]` of walk context 0 at SS, 25.0 ps inside the limit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run pass-5, extracted
+   * - Figure, run pass-6, extracted
      - SS
      - FF
    * - Flop arrival
-     - 250.0 to 329.6 ps, mean 295.5 ps
-     - 169.4 to 242.2 ps, mean 210.9 ps
+     - 246.2 to 325.0 ps, mean 291.7 ps
+     - 166.0 to 238.4 ps, mean 207.6 ps
    * - Skew among flops
-     - 79.6 ps
-     - 72.8 ps
+     - 78.8 ps
+     - 72.4 ps
    * - Macro clock pins ahead of the mean flop
-     - 25.7 to 44.2 ps
-     - 21.9 to 31.4 ps
+     - 25.7 to 44.5 ps
+     - 19.0 to 31.6 ps
    * - Worst register clock pin slew
-     - 46.2 ps
-     - 35.4 ps
+     - 46.3 ps
+     - 35.0 ps
    * - Worst slew in the tree (a clock gate's clock pin)
-     - 98.7 ps
-     - 91.7 ps
+     - 99.6 ps
+     - 92.8 ps
 
 The APB clock has a tree of the same form below one tap. A root buffer at the
 `pclk` port on the south edge drives the register block's clock gates and

@@ -2950,6 +2950,120 @@ module sf_slice_tb;
     for (bank = 0; bank < 8; bank++) begin
       image_rows_case(bank);
     end
+    held_bank_case();
+  endtask
+
+  // Full neighbourhood whose way-1 reads fall in chosen banks, then empty the listed candidates. way_one_bank[1] is the
+  // bank bit (0 for bank 2, 1 for bank 3) of the new line's own way-1 position, way_one_bank[w] that of occupant w's
+  // way-1 position, and -1 allows either.
+  task automatic build_way_one_banks(input string name, input int way_one_bank[4], input int empties[$]);
+    int occupant_sharers[4];
+    logic [10:0] own_index;
+    logic [10:0] index;
+    bit placed;
+    placed = 1'b0;
+    for (int attempt = 0; attempt < 400 && !placed; attempt++) begin
+      model.clear_plan();
+      model.filler_sharers = 1;
+      do begin
+        walk_line = model.free_line();
+        own_index = way_index(1, walk_line, model.keys[1]);
+      end while (way_one_bank[1] >= 0 && int'(own_index[10]) != way_one_bank[1]);
+      for (int w = 0; w < WAYS; w++) begin
+        occupant_sharers[w] = 1;
+        walk_occupants[w] = '0;
+      end
+      model.plan_neighbourhood(walk_line, walk_occupants, occupant_sharers);
+      placed = 1'b1;
+      for (int w = 0; w < WAYS; w++) begin
+        if (w != 1) begin
+          index = way_index(1, walk_occupants[w], model.keys[1]);
+          placed = placed && index != own_index && (way_one_bank[w] < 0 || int'(index[10]) == way_one_bank[w]);
+        end
+      end
+      placed = placed && model.claim_neighbourhood(walk_line, walk_occupants);
+    end
+    if (!placed) begin
+      fail($sformatf("%s: no neighbourhood with its way-1 reads in the chosen banks", name));
+    end
+    build_plan(name);
+    foreach (empties[i]) begin
+      empty_candidate(empties[i], name);
+    end
+    drain(name);
+    reserve_candidates();
+  endtask
+
+  // A free line whose way-1 position has the given bank bit, kept out of later picks
+  function automatic logic [34:0] way_one_line(int bank);
+    logic [34:0] line;
+    do begin
+      line = model.free_line();
+    end while (int'(way_index(1, line, model.keys[1])[10]) != bank);
+    model.reserved[line] = 1'b1;
+    return line;
+  endfunction
+
+  // Lookups always win their bank, so a query a cycle with its way-1 position in bank 2 stops every background read there
+  function automatic void hold_bank_two(int count);
+    repeat (count) begin
+      void'(lookup(QUERY, model.random_module(), way_one_line(0)));
+    end
+  endfunction
+
+  // A walk that chooses early while bank 2 is held. Walk 0 waits on four reads in bank 2, which fill the bank's
+  // background queue. Walk 1 takes a miss whose candidate 4 is free in bank 3 and whose candidate 14 is free in bank 2,
+  // chooses candidate 4 while its read of candidate 14 still waits, and commits. Bank 2 then gets a single free cycle,
+  // timed so that the read it lets in meets walk 1 taking the next miss. Every choice must follow the replacement rules
+  // and every victim must be back-invalidated.
+  task automatic held_bank_case();
+    string name;
+    logic [34:0] stuck_line;
+    logic [34:0] early_line;
+    logic [34:0] next_line;
+    longint unsigned early_id;
+    int banks[4];
+    int empties[$];
+    name = "held bank";
+    note($sformatf("case %s: walk 1 chooses early with a read of bank 2 waiting, then takes the next miss", name));
+    fresh_table(name);
+
+    // Walk 0 with its own way-1 position and its three way-1 candidates in bank 2
+    banks = '{0, 0, 0, 0};
+    empties.delete();
+    build_way_one_banks({name, ", walk 0"}, banks, empties);
+    stuck_line = walk_line;
+
+    // Walk 1 with candidates 4 and 14 free, 4 in bank 3 and 14 in bank 2
+    banks = '{1, 1, 1, 0};
+    empties = '{4, 14};
+    build_way_one_banks({name, ", early choice"}, banks, empties);
+    early_line = walk_line;
+    if (model.choose(early_line) != 4) begin
+      fail($sformatf("bench: %s: the rules choose candidate %0d, built for 4", name, model.choose(early_line)));
+    end
+
+    // Next miss with every candidate occupied and its own way-1 position in bank 2
+    banks = '{-1, 0, -1, -1};
+    empties.delete();
+    build_way_one_banks({name, ", next miss"}, banks, empties);
+    next_line = walk_line;
+
+    // One lookup a cycle. Bank 2 is free only at the early miss, before any read waits there, and at the query of
+    // bank 3 three lookups after the next miss, whose read credit then comes back in the cycle in which walk 1 takes it.
+    hold_bank_two(2);
+    void'(lookup(READ_SHARED, model.random_module(), stuck_line));
+    hold_bank_two(4);
+    early_id = lookup(READ_SHARED, model.random_module(), early_line);
+    hold_bank_two(80);
+    void'(lookup(READ_SHARED, model.random_module(), next_line));
+    hold_bank_two(2);
+    void'(lookup(QUERY, model.random_module(), way_one_line(1)));
+    hold_bank_two(6);
+    drain(name);
+    check_walk(early_id, 4, name);
+    void'(lookup(QUERY, model.random_module(), next_line));
+    drain(name);
   endtask
 
   // Give every line of a list at least a number of sharers
