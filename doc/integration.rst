@@ -12,19 +12,23 @@ ports and registers do is described in the interface description
 (Langholm-SF slice interface), and how the slice works is described in the
 specification (Langholm-SF slice specification).
 
-The layout described here is that of run `pass-5`, which is release 1.2 of
-the block and replaces release 1.1 (run `pass-4`). Pass 5 kept every stage of
-pass 4 up to the Vt swaps, so the synthesis, floorplan, power grid and pins
+The layout described here is that of run `pass-6`, which is release 1.3 of
+the block and replaces release 1.2 (run `pass-5`). Pass 6 keeps every stage of
+pass 5 up to the Vt swaps, so the synthesis, floorplan, power grid and pins
 are still those of pass 3 and the placement and clock tree those of pass 4.
-After the Vt swaps and ahead of fill, pass 5 adds a patch ECO for the two
-misses of pass 4. A new buffer beside the OR2 that drives bank 5's
-`queue_override_valid` (`patch_override_buffer`, BUFx6f_ASAP7_75t_SL) takes
-24 of the 34 loads of a buffer 42 um north, whose long wire back to those
-loads caused the setup miss. V1 keep-outs 5 nm larger than each V1 cut of the
-clock gate cell ICGx8DC_ASAP7_75t_SL hold the router's vias to the rule
-deck's 23 nm corner spacing (V1.S.2). The patch then routes every signal and
-clock net again from its global route and extracts the result, so every wire
-and every clock arrival comes from the new route. The sign-off of this run
+After the Vt swaps and ahead of fill, the patch ECO of pass 5 is run again. A
+new buffer beside the OR2 that drives bank 5's `queue_override_valid`
+(`patch_override_buffer`, BUFx6f_ASAP7_75t_SL) takes 24 of the 34 loads of a
+buffer 42 um north, whose long wire back to those loads caused a setup miss
+in pass 4. V1 keep-outs 5 nm larger than each V1 cut of the clock gate cell
+ICGx8DC_ASAP7_75t_SL hold the router's vias to the rule deck's 23 nm corner
+spacing (V1.S.2). Two things are new in this release. Before the patch routes
+every signal and clock net again from its global route, it sets the clock
+trunk's rule `clock_trunk` to 96 nm on M6 and M7, three times the minimum
+width, which removes the M6.W.3 markers that release 1.2 could hold. After
+extraction, the patch swaps cells to a faster Vt while the setup slack at SS
+is under 5 ps, and it stops if the swaps make hold miss. Every wire and every
+clock arrival therefore comes from the new route. The sign-off of this run
 ended in SIGNOFF OPEN on the die-area goal alone, so the block is not signed
 off, and the misses that concern you are listed under Open items. Every
 figure that depends on the layout stands in a table or sentence that names
@@ -80,11 +84,11 @@ and each timing model with the flat block.
 
 The abstract and both timing models are also kept in the repository under
 `views/`. They were written by `make views` from the final database of run
-`pass-5` and are byte for byte the files of that run's build folder. The
-abstract is also byte for byte that of releases 1.0 and 1.1, because passes 4
-and 5 kept the outline, pins and grid of pass 3. It therefore carries the
+`pass-6` and are byte for byte the files of that run's build folder. The
+abstract is also byte for byte that of releases 1.0 to 1.2, because passes 4
+to 6 kept the outline, pins and grid of pass 3. It therefore carries the
 outline, pin map and supply straps given under Outline and pins. The timing
-models differ from those of release 1.1, because every net was routed again.
+models differ from those of release 1.2, because every net was routed again.
 
 The synthesis netlist (`build/sf_slice/synth/1_synth.v`) is not copied into
 the views folder. It is the reference of the sign-off's equivalence check.
@@ -121,24 +125,24 @@ characterised with ideal transitions on the inputs and clocks. The models
 have two further limits that you should allow for.
 
 * A model has no minimum clock-to-output delay, so a hold check at the top
-  level on a path from a slice output uses the latest output. In run `pass-5`
-  the earliest output at the SDC's loads is up to 35.8 ps (SS) and 20.5 ps
+  level on a path from a slice output uses the latest output. In run `pass-6`
+  the earliest output at the SDC's loads is up to 35.9 ps (SS) and 20.6 ps
   (FF) ahead of the model's figure, both on `binv_valid`.
 * An output table follows the delay of the last driver with load but not the
   delay of its wire to the pin. At the SDC's loads the flat block's
-  clock-to-output in run `pass-5` is up to 6.4 ps later than the model's at
+  clock-to-output in run `pass-6` is up to 6.4 ps later than the model's at
   SS (on `binv_addr[5]`) and 8.9 ps at FF (on `binv_addr[3]`), with a median
   of 0.8 ps at both corners.
 
-.. list-table:: Timing models, run pass-5, release 1.2
+.. list-table:: Timing models, run pass-6, release 1.3
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - `clk` insertion delay, rising edge
-     - 214.01 to 301.63 ps
-     - 147.47 to 224.43 ps
+     - 210.17 to 297.26 ps
+     - 144.16 to 220.79 ps
    * - `pclk` insertion delay, rising edge
      - 74.00 to 83.88 ps
      - 49.81 to 56.07 ps
@@ -175,14 +179,14 @@ delay, setup, hold and clock-to-output figure within 2 ps. An arc that only
 one side has is a failure. The clock-to-output figures at the SDC's loads and
 the earliest outputs are printed as notes and not judged.
 
-On run `pass-5` the abstract matched the layout in all 303 signal pins (193 on
+On run `pass-6` the abstract matched the layout in all 303 signal pins (193 on
 M4 on the west edge, 110 on M5 on the south edge) and in the 31 M7 straps of
 each supply net, its obstruction covered the layout on every layer, and both
-models matched the flat block as listed above. `make check-views-faults`
-showed on the views of run `pass-2` that the check fails on an abstract with
-one signal pin moved by 0.1 um and on a slow model with one setup figure
-raised by 10 ps. It was not run on the views of runs `pass-3`, `pass-4` and
-`pass-5`.
+models matched the flat block as listed above. After the release run,
+`make check-views-faults` showed on the views of run `pass-6` that the check
+fails on an abstract with one signal pin moved by 0.1 um and on a slow model
+with one setup figure raised by 10 ps, as it had on the views of run
+`pass-2`.
 
 The check does not compare the netlists with the database or read a model
 into a top-level timing run through a wrapper netlist. The GDS layer stack is
@@ -199,7 +203,7 @@ APB pins. The core is sized from the synthesized cells with their scan flops
 and the eight macros, at a starting utilization of 52% (Floorplan section of
 the specification).
 
-.. list-table:: Outline, run pass-3, kept in run pass-5, release 1.2
+.. list-table:: Outline, run pass-3, kept in run pass-6, release 1.3
    :header-rows: 1
 
    * - Figure
@@ -223,9 +227,9 @@ near the south-west corner and the scan pins follow them. Every pin is placed
 on a routing track of its layer. The pins are placed at the floorplan and do
 not move in later stages. Against run `pass-2`, every west-edge pin of run
 `pass-3` is 2.016 um higher, because the core is taller, and the south-edge
-pins have not moved. Runs `pass-4` and `pass-5` kept the floorplan, grid and
+pins have not moved. Runs `pass-4` to `pass-6` kept the floorplan, grid and
 pins of run `pass-3`. The tables below were written from the final DEF of run
-`pass-5` and are the same as those written from run `pass-3`.
+`pass-6` and are the same as those written from runs `pass-3` and `pass-5`.
 
 The two tables that follow are written by `scripts/pin_map.py` from a DEF of
 the block, between the comment lines `pin-map-begin` and `pin-map-end` of
@@ -238,11 +242,11 @@ a new run, you run this command from the project root:
    python3 scripts/pin_map.py build/sf_slice/final/final.def --run NAME --update doc/integration.rst
 
 .. pin-map-begin
-.. Generated by scripts/pin_map.py from final.def of run pass-5; do not edit by hand
+.. Generated by scripts/pin_map.py from final.def of run pass-6; do not edit by hand
 
 Positions are pin centres along the edge, measured from the die's south-west corner (y on the west edge, x on the south edge). Signal pin shapes, width by height: M4 0.200 x 0.024 um, M5 0.024 x 0.200 um.
 
-.. list-table:: Signal pins, run pass-5
+.. list-table:: Signal pins, run pass-6
    :header-rows: 1
 
    * - Port
@@ -542,7 +546,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 68.076
      - 0.576
 
-.. list-table:: Supply pins, run pass-5
+.. list-table:: Supply pins, run pass-6
    :header-rows: 1
 
    * - Net
@@ -657,14 +661,14 @@ arrival midway between the early and the late path. The clock check of
 `make check-clock` reports late arrivals, with the 5% late derate, at SS and
 FF only.
 
-The figures below are those of the release run `pass-5`, on the final
+The figures below are those of the release run `pass-6`, on the final
 database with extracted parasitics, and they are the arrivals to balance
 against. The clock tree is that of run `pass-4`, but the patch ECO routed
 every clock net again, so every arrival was measured anew. The first four
 rows come from the sign-off's clocks check and the rest from the clock check.
 The shift mode gives the same arrivals as the functional mode in both checks.
 
-.. list-table:: Clock arrival from the clock pin, run pass-5, release 1.2, extracted
+.. list-table:: Clock arrival from the clock pin, run pass-6, release 1.3, extracted
    :header-rows: 1
 
    * - Figure
@@ -672,13 +676,13 @@ The shift mode gives the same arrivals as the functional mode in both checks.
      - TT
      - FF
    * - Mean register arrival of `core_clk`, the reference of the port budgets
-     - 272.9 ps
-     - 221.5 ps
-     - 195.2 ps
+     - 269.2 ps
+     - 218.0 ps
+     - 192.0 ps
    * - Port registers farthest from that mean (limit 45.45 ps)
-     - 30.8 ps, 0 of 442 over
-     - 29.9 ps, 0 of 442 over
-     - 30.1 ps, 0 of 442 over
+     - 30.5 ps, 0 of 442 over
+     - 29.6 ps, 0 of 442 over
+     - 30.2 ps, 0 of 442 over
    * - Mean register arrival of `apb_clk`
      - 89.6 ps
      - 69.3 ps
@@ -688,29 +692,29 @@ The shift mode gives the same arrivals as the functional mode in both checks.
      - 2.2 ps, 0 of 88 over
      - 1.9 ps, 0 of 88 over
    * - Core flop arrival, late, earliest to latest
-     - 250.0 to 329.6 ps
+     - 246.2 to 325.0 ps
      - not run
-     - 169.4 to 242.2 ps
+     - 166.0 to 238.4 ps
    * - Mean core flop arrival, late
-     - 295.5 ps
+     - 291.7 ps
      - not run
-     - 210.9 ps
+     - 207.6 ps
    * - Skew among the core flops, late
-     - 79.6 ps
+     - 78.8 ps
      - not run
-     - 72.8 ps
+     - 72.4 ps
    * - Insertion delay, latest core clock pin (limit 350 ps)
-     - 329.6 ps
+     - 325.0 ps
      - not run
-     - 242.2 ps
+     - 238.4 ps
    * - Macro clock pins, late (estimates)
-     - 251.2 to 269.8 ps, 25.7 to 44.2 ps ahead of the mean flop
+     - 247.2 to 266.0 ps, 25.7 to 44.5 ps ahead of the mean flop
      - not run
-     - 179.5 to 189.0 ps, 21.9 to 31.4 ps ahead of the mean flop
+     - 176.0 to 188.5 ps, 19.0 to 31.6 ps ahead of the mean flop
    * - Worst register or macro clock pin slew (limit 60 ps)
-     - 46.2 ps
-     - 37.4 ps, 0 of 19,105 pins over
-     - 35.4 ps
+     - 46.3 ps
+     - 37.5 ps, 0 of 19,105 pins over
+     - 35.0 ps
 
 The macro arrivals are estimates, because the macro's clock pin load comes
 from its typical-only Liberty at every corner. The clock check was not run
@@ -795,7 +799,7 @@ chain still drives its `scan_out`. These ports are therefore budgeted at
 364 ps like the lookup ports, so that those paths stay timed against a real
 driver and load.
 
-.. list-table:: Port slack, run pass-5, release 1.2, extracted
+.. list-table:: Port slack, run pass-6, release 1.3, extracted
    :header-rows: 1
 
    * - Check
@@ -806,13 +810,13 @@ driver and load.
      - from `rsp_ready` into a clock gate enable of the front end's response
        ring (`u_front/u_responses`)
    * - Output setup, functional, SS
-     - 148.9 ps
+     - 149.2 ps
      - `scan_out[5]`, from a row register of bank 5
    * - Output hold, functional, FF
-     - 30.5 ps
+     - 30.9 ps
      - `evt_ready`
    * - Setup, functional, TT, worst path of the block
-     - 133.1 ps
+     - 133.5 ps
      - from `binv_ready` into the move unit's back-invalidation output
        register (`u_move/u_binv`)
    * - Input hold, shift, FF
@@ -820,7 +824,7 @@ driver and load.
      - from `pstrb[0]` into the APB completer's request register
        (`u_regs/u_completer`)
    * - Hold of the resets, shift, FF
-     - 11.1 ps on `presetn`, 19.2 ps on `rst_n`
+     - 11.1 ps on `presetn`, 19.7 ps on `rst_n`
      - into the first stage of each reset synchronizer
 
 The hold miss of release 1.0 on `rst_n` in the shift mode stays closed,
@@ -837,7 +841,7 @@ core. The block's IR figures assume a supply at every strap, so your grid
 must land on every strap from M8 through V7. The block has no shape above M7,
 so V7 and M8 over the block are free for your grid.
 
-.. list-table:: Power grid inside the block, run pass-3, kept in run pass-5, release 1.2
+.. list-table:: Power grid inside the block, run pass-3, kept in run pass-6, release 1.3
    :header-rows: 1
 
    * - Layer
@@ -866,7 +870,7 @@ so V7 and M8 over the block are free for your grid.
      - 10.8 um
 
 The M7 straps have the same width and pitch as in run `pass-2`. The wider
-core of runs `pass-3` to `pass-5` holds one more strap of each net, and the
+core of runs `pass-3` to `pass-6` holds one more strap of each net, and the
 straps are longer by the taller core. Over the logic the M5 straps are twice
 as dense as in run `pass-2`, so that no rail runs far from a via stack to M5
 (Power grid section of the specification).
@@ -878,7 +882,7 @@ IR analysis, 2.5% is 17.5 mV. The block's figures below are static drops with
 ideal supplies at every pin strap of each net, on the power of the testbench
 workload.
 
-.. list-table:: Power and IR drop, run pass-5, release 1.2 (estimates)
+.. list-table:: Power and IR drop, run pass-6, release 1.3 (estimates)
    :header-rows: 1
 
    * - Figure
@@ -915,14 +919,14 @@ east-west buses across the macros on M6. Every clock net above the leaf
 buffers is routed on M5 to M7, with its horizontal runs on M6, and the leaf
 nets are routed like signals on M2 to M7. The 13 nets of the core trunk
 (`clock_trunk_*`, the outputs of the root, branch, front, east and tap
-buffers) carry the routing rule `clock_trunk`, which doubles the width and
-the spacing on M6 and M7, to lower the resistance of the trunk's long runs.
-On M5 the trunk nets keep the default width and spacing, as every other
-clock net does on every layer. Nothing lies above M7 in the routed database
-or the GDS.
+buffers) carry the routing rule `clock_trunk`, which sets the width on M6
+and M7 to 96 nm, three times the minimum, and doubles the spacing to 64 nm,
+to lower the resistance of the trunk's long runs. On M5 the trunk nets keep
+the default width and spacing, as every other clock net does on every layer.
+Nothing lies above M7 in the routed database or the GDS.
 
 The abstract obstructs M1 to M7 and the Vt layers over the block, so you can
-route across the block on M8 and above only. In the abstract of run `pass-5`
+route across the block on M8 and above only. In the abstract of run `pass-6`
 the obstruction runs from (0, 0) to (331.398, 221.693) um, and the
 core-to-die margins along the east and north edges lie outside it and hold no
 shape of the block. The obstruction also covers the signal pins on M4 and M5,
@@ -934,7 +938,7 @@ The macro halos lie inside the block and hold no rows and no cells. The block
 sets no halo around its own outline, and the margin between core and die
 edge is inside the outline.
 
-.. list-table:: Routed wire length by layer, run pass-5, release 1.2
+.. list-table:: Routed wire length by layer, run pass-6, release 1.3
    :header-rows: 1
 
    * - Layer
@@ -947,20 +951,21 @@ edge is inside the outline.
      - M7
    * - Wire (um)
      - 0
-     - 223,459
-     - 396,196
-     - 257,000
-     - 128,890
-     - 75,431
-     - 2,166
+     - 223,287
+     - 396,143
+     - 257,266
+     - 128,957
+     - 75,353
+     - 2,164
 
 The wires are those of the patch ECO, which destroyed every signal and clock
 wire and routed each net again from its global route. Fill adds no wire. The
 sign-off's routing check found no open in 111,818 signal nets and no short or
 rule violation. It holds the trunk nets to the default spacing and not to
 their own rule, so their double spacing rests on the detailed router, which
-reported no violation. In the final database of run `pass-5` the 13 trunk
-nets still carry the rule `clock_trunk`.
+reported no violation. In the final DEF of run `pass-6` the 13 trunk nets
+still carry the rule `clock_trunk`, whose width there is 96 nm on M6 and M7,
+and all 71 of their wire segments on those two layers lie on M6.
 
 Scan
 ----
@@ -974,11 +979,11 @@ even length returns it unchanged. The chain lengths come from the layout,
 because the chains are cut again along the leaf nets of the clock tree, so
 you must take the inversion of each chain from the table of the run that you
 integrate. The buffers that the reorder stage puts on long shift steps do not
-invert. Runs `pass-2` to `pass-5` gave the same chain lengths, and in run
-`pass-5` the scan shift simulation of the final netlist passed on all nine
+invert. Runs `pass-2` to `pass-6` gave the same chain lengths, and in run
+`pass-6` the scan shift simulation of the final netlist passed on all nine
 chains, which checks each chain's inversion.
 
-.. list-table:: Chains, runs pass-2 to pass-5
+.. list-table:: Chains, runs pass-2 to pass-6
    :header-rows: 1
 
    * - Chain
@@ -1118,24 +1123,25 @@ obstructions and fill, and the pins and obstructions of every master in use.
 On a GDS, run in Python with the KLayout module, it counts the shapes on the
 kit's GDS layers of V7, M8, V8, M9 and V9 (75, 80, 85, 90 and 95), which it
 reads from the kit's nine-metal KLayout technology. `make check-stack` runs it
-on the routed and final databases and on the GDS, and in run `pass-5` it
+on the routed and final databases and on the GDS, and in run `pass-6` it
 passed on all three. `make check-faults` shows that it fails on a GDS with an
-M8 shape and on a database with M8 wires and V7 vias, as it did in run
-`pass-1`.
+M8 shape and on a database with M8 wires and V7 vias. After the release run
+it did so on the final database of run `pass-6`.
 
 Open items
 ----------
 
-The sign-off of run `pass-5` ended in SIGNOFF OPEN. 28 checks passed, and
+The sign-off of run `pass-6` ended in SIGNOFF OPEN. 28 checks passed, and
 only the goals check is open, on the die area, which is on the project's list
 of open items. The project's own checks (scan shift, four-state, insertion
-delay, floorplan, stack and view) all passed. The block is therefore not
-signed off. The two misses of run `pass-4` are closed in this run by the
-patch ECO. Setup at SS now has 2.8 ps of slack, on `c_syndrome[2]` of bank 1,
-and the DRC deck found no V1.S.2 marker and no other judged marker. The worst
-signal slew is 0.2936 ns at SS against 0.32 ns.
+delay, floorplan, stack and view) each ended in its pass line. The block is
+therefore not signed off. Setup at SS has 5.6 ps of slack, on `c_parity` of
+bank 3, after the patch stage swapped two cells to a faster Vt (0.4 ps after
+the route), and hold at FF has 3.3 ps, into the eviction engine (`u_evict`).
+The DRC deck found no judged marker. The worst signal slew is 0.2958 ns at SS
+and 0.3085 ns at FF, against 0.32 ns.
 
-.. list-table:: Open items, run pass-5, release 1.2
+.. list-table:: Open items, run pass-6, release 1.3
    :header-rows: 1
 
    * - Item
@@ -1151,41 +1157,41 @@ signal slew is 0.2936 ns at SS against 0.32 ns.
        24 cycles
      - none at the ports, and the sustained allocation rate of 0.984 of rated
        still meets its goal of 0.97
-   * - M6 and M7 width rule on the clock trunk (M6.W.3 and its M7 twin)
-     - two M6.W.3 markers at (278.67, 160.72) and (279.02, 160.72) um, found
-       by a second draw of DRC windows after the release run
-     - your chip DRC can report up to ten such markers, at the ends of five
-       short trunk segments inside the block
 
 The walk time is not judged by a sign-off check. It stands on the project's
 list of open items with the testbench figure above. The DRC deck also found
-98,414 markers in 16 rules that the kit's stock blocks break as well. The
+98,538 markers in 16 rules that the kit's stock blocks break as well. The
 sign-off does not judge them, but your chip DRC will report them unless it
 waives the same rules. The deck judged 157 of the die's 782 windows, so a
 marker outside those windows would not have been found (see What was run).
 
-A second draw of 157 windows (`signoff run --only drc --seed 7`), run on the
-release layout after the release run, found two markers of rule M6.W.3, which
-forbids an M6 edge across the wire whose length is an even multiple of the
-32 nm minimum width, on a shape narrower than 641 nm. The clock trunk is
-routed at 64 nm on M6 and M7, and a trunk segment shorter than 641 nm ends in
-such an edge at both ends. The final DEF holds three such segments on M6 (352,
-448 and 352 nm long, with their extensions) and two on M7 (320 and 256 nm), of
-the 71 trunk segments at 64 nm. The draw saw the one at (278.70 to 278.99,
-160.72) um. The block is not corrected for them in this release. The flow
-after release 1.2 routes the trunk at 96 nm, three times the minimum width,
-and a trial of that route passed both draws. A later release will be built
-with it.
+Release 1.2 could hold up to ten markers of the rules M6.W.3 and M7.W.3,
+which forbid an edge across a shape narrower than 641 nm whose length is an
+even multiple of the 32 nm minimum width. Its trunk was routed at 64 nm on
+M6 and M7, so a trunk segment shorter than 641 nm ended in such an edge at
+both ends. A second draw of DRC windows on the release 1.2 layout
+(`signoff run --only drc --seed 7`) found two of them, at (278.67, 160.72)
+and (279.02, 160.72) um. This is fixed in release 1.3. The patch stage now
+routes the trunk at 96 nm, three times the minimum width, so the edge across
+a trunk wire is an odd multiple of the minimum whatever the segment's
+length. In the final DEF of run `pass-6` the trunk segment at (278.70 to
+278.99, 160.72) um is 96 nm wide. The release run's default draw of windows
+found no judged marker, and after the release run the draw with seed 7 on
+the same GDS passed as well. Note that neither 64 nor 96 nm is one of the widths that the
+technology LEF lists for M6 and M7 in its LEF58_WIDTHTABLE property (32, 160,
+288, 416 and 544 nm). The kit's rule deck and the detailed router accept the
+96 nm trunk, but a chip DRC that enforces that table would report the 13
+trunk nets.
 
 What was run
 ------------
 
 Each layout figure in this guide was read from the tool's own output as
-listed here, in the run that its table names. Every figure of run `pass-5`
+listed here, in the run that its table names. Every figure of run `pass-6`
 comes from its release build, whose sign-off was run with
-`make signoff SIGNOFF_ARGS=--record` on commit `ce19ceb` and the committed
+`make signoff SIGNOFF_ARGS=--record` on commit `21803c5` and the committed
 views. The figures of run `pass-3` that remain are those of the floorplan
-and grid, which runs `pass-4` and `pass-5` kept, and the clock tree
+and grid, which runs `pass-4` to `pass-6` kept, and the clock tree
 structure is that of run `pass-4`. The budgets, modes and reset times are
 those of the SDC files and the specification.
 
@@ -1194,61 +1200,68 @@ those of the SDC files and the specification.
 
    * - Figures
      - Made by
-   * - Outline, utilization, front-end band (`pass-3`, kept in `pass-4` and
-       `pass-5`)
-     - the floorplan stage's log, and in run `pass-5` the floorplan check and
+   * - Outline, utilization, front-end band (`pass-3`, kept in `pass-4` to
+       `pass-6`)
+     - the floorplan stage's log, and in run `pass-6` the floorplan check and
        the sign-off's die area
-   * - Pin map and supply pins (`pass-5`)
-     - `scripts/pin_map.py` on the final DEF of run `pass-5`, which gave the
-       same tables as the power grid stage's DEF of run `pass-3`. In run
-       `pass-3` the 303 signal pins equalled those of the floorplan database
-       pin for pin, and the signal pins and supply straps equalled those of
-       the release 1.0 abstract. The abstract of run `pass-5` is byte for
-       byte that abstract.
-   * - Power grid (`pass-3`, kept in `pass-4` and `pass-5`)
+   * - Pin map and supply pins (`pass-6`)
+     - `scripts/pin_map.py` on the final DEF of run `pass-6`, which gave the
+       same tables as the final DEF of run `pass-5` and the power grid
+       stage's DEF of run `pass-3`. In run `pass-3` the 303 signal pins
+       equalled those of the floorplan database pin for pin, and the signal
+       pins and supply straps equalled those of the release 1.0 abstract. The
+       abstract of run `pass-6` is byte for byte that abstract.
+   * - Power grid (`pass-3`, kept in `pass-4` to `pass-6`)
      - the settings of the power grid stage (`flow/pdn.tcl`)
-   * - Clock tree structure, clock routing layers and trunk rule (`pass-4`,
-       kept in `pass-5`)
+   * - Clock tree structure and clock routing layers (`pass-4`, kept in
+       `pass-6`)
      - the settings of `flow/cts.tcl` and `flow/route.tcl`, the logs of the
        clock tree and route stages, and the floorplan check's count of clock
-       gates, which in run `pass-5` is again 430. The 13 trunk nets with the
-       rule `clock_trunk` were counted in the final database of run `pass-5`.
-   * - Patch ECO (`pass-5`)
+       gates, which in run `pass-6` is again 430
+   * - Trunk rule and trunk segments (`pass-6`)
+     - the settings of `flow/eco_patch.tcl`, and the non-default rules and
+       the 13 trunk nets in the final DEF of run `pass-6`
+   * - Patch ECO (`pass-6`)
      - the log and the change summary of the patch stage
        (`flow/eco_patch.tcl`)
-   * - Committed views against the build's views and the release 1.0 and 1.1
-       abstracts (`pass-5`)
-     - a byte comparison of the files (`cmp`), and the sign-off's check of
-       the committed views against the build
-   * - Timing model figures and their comparison with the block (`pass-5`)
+   * - Committed views against the build's views and the release 1.0 to 1.2
+       abstracts (`pass-6`)
+     - a byte comparison of the files (`cmp`), the repository's history of
+       the abstract, which has not changed since release 1.0, and the
+       sign-off's check of the committed views against the build
+   * - Timing model figures and their comparison with the block (`pass-6`)
      - the Liberty of `make views` and `make check-views`
        (`flow/views.tcl`, `scripts/check_views.py`) on the final database
    * - Mean register arrivals, port register skew, clock pin slew at TT
-       (`pass-5`)
+       (`pass-6`)
      - the sign-off's clocks check, at SS, TT and FF
    * - Flop and macro arrivals, insertion delay, clock pin slew at SS and FF
-       (`pass-5`)
+       (`pass-6`)
      - `make check-clock` (`scripts/check_clock.tcl`) in both modes at SS
        and FF, on the extracted parasitics
-   * - Port slack, setup and hold (`pass-5`)
+   * - Port slack, setup and hold (`pass-6`)
      - the sign-off's slack check in both modes at SS, TT and FF, and its
        table of endpoint slacks for the input paths
-   * - Signal slew (`pass-5`)
+   * - Signal slew (`pass-6`)
      - the sign-off's electrical check
-   * - Power, current, IR drop (`pass-5`)
+   * - Power, current, IR drop (`pass-6`)
      - the sign-off's power and IR checks on the activity of the testbench
        run `test=workload`, with the current as the power divided by 0.7 V
-   * - Wire length by layer, routing (`pass-5`)
+   * - Wire length by layer, routing (`pass-6`)
      - the sign-off's routing check
-   * - DRC (`pass-5`)
-     - the sign-off's DRC check
-   * - Walk time and allocation rate (`pass-5`)
+   * - DRC (`pass-6`)
+     - the sign-off's DRC check, on its default draw of windows
+   * - M6.W.3 markers of release 1.2, trial `trunk-96` and release 1.3
+     - `signoff run --only drc --seed 7` on the GDS of release 1.2 and on
+       that of the trial, after the release 1.2 run, and on the GDS of
+       release 1.3 after its release run
+   * - Walk time and allocation rate (`pass-6`)
      - the sign-off's testbench figures and goals check
-   * - Chain lengths (`pass-2` to `pass-5`)
+   * - Chain lengths (`pass-2` to `pass-6`)
      - the chain report of the reorder stage and the scan shift simulation
        (`scripts/scan_sim.sh`) of the final netlist, which passed on all
        nine chains and checks each chain's inversion
-   * - Stack (`pass-5`)
+   * - Stack (`pass-6`)
      - `scripts/check_stack.py` through `make check-stack`
    * - Seven-metal platform
      - the output lines of `flow/make_platform.py`
@@ -1258,9 +1271,8 @@ The following were not run or were run in part:
 * A timing model at TT and a timing model of the shift mode.
 * The clock check at TT. The sign-off's clocks check gives the mean arrivals
   and the clock pin slew at TT.
-* `make check-views-faults` and `make check-faults`, which are not part of
-  the release run. The failures on bad inputs given under View check and
-  Technology set-up are those of earlier runs.
+* `make check-views-faults` and `make check-faults` within the release run.
+  Both ran on its final database and views after it.
 * A dynamic IR drop analysis. The IR figures are static, with ideal supplies
   at the block's pins.
 * A top-level timing run that reads a model through a wrapper netlist.

@@ -115,6 +115,17 @@ below the table explain the runs that decided something.
      - 0 (router and deck)
      - 109,615
      - 16,346
+   * - `pass-6`
+     - as pass-5; trunk at 96 nm on M6 and M7 in the patch route, Vt swaps
+       below 5 ps of setup slack
+     - sign-off, release 1.3 (SIGNOFF OPEN on the die-area goal only)
+     - +5.6
+     - 0
+     - +3.3
+     - 0
+     - 0 (router and deck)
+     - 109,615
+     - 16,346
    * - `ci`
      - W = 2, before the path fixes
      - placement for wirelength only, as CI runs it
@@ -143,3 +154,6 @@ Records
 * `pass-5.rst`: the patch ECO for the last setup paths and the V1 corner
   markers, its two failed routes among kept wires, and the sign-off of
   release 1.2.
+* `pass-6.rst`: the trunk at three times the minimum width against the M6.W.3
+  markers of a second DRC draw, the setup margin of the patch stage, and the
+  sign-off of release 1.3.

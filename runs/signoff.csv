@@ -10,11 +10,11 @@ sf_slice,core_area_um2,72271
 sf_slice,die_area_um2,74660.3
 sf_slice,excepted_endpoints,348
 sf_slice,exceptions,12
-sf_slice,hold_slack_ns,0.003321
+sf_slice,hold_slack_ns,0.003268
 sf_slice,max_delays_ns,0.9
 sf_slice,period_ns,0.909
-sf_slice,power_mw,79.2699
-sf_slice,setup_slack_ns,0.002771
+sf_slice,power_mw,79.2647
+sf_slice,setup_slack_ns,0.0056
 sf_slice,synth_cells,104200
 sf_slice,timed_endpoints,81830
-sf_slice,wire_length_um,1.08314e+06
+sf_slice,wire_length_um,1.08317e+06

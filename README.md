@@ -9,15 +9,15 @@ sends back-invalidations for the victims. It is built in ASAP7 on a
 seven-metal stack (M1 to M7) for 1.1 GHz, with OpenROAD-flow-scripts through
 synthesis and the project's own Tcl stages after it.
 
-![Routed slice of run pass-5: front-end band in the west, four way columns of two banks each in the east, M7 supply straps and the clock tree](doc/images/sf_slice_routed.png)
+![Routed slice of run pass-6: front-end band in the west, four way columns of two banks each in the east, M7 supply straps and the clock tree](doc/images/sf_slice_routed.png)
 
-This is release 1.2 of the slice, from one `make signoff` run (run `pass-5`)
-on a clean checkout of commit `ce19ceb` (no change and no untracked file in
-the working tree). Releases 1.0 (run `pass-3`) and 1.1 (run `pass-4`, commit
-`2b4b8b7`) are superseded. No stage's inputs had changed, so every database,
-the GDS and the views came from the build folder, where the same flow files
-had built them (`runs/pass-5.rst`). The design is **not signed off**: the
-sign-off command ended in SIGNOFF OPEN with 28 checks passed and one open,
+This is release 1.3 of the slice, from one `make signoff` run (run `pass-6`)
+on a clean checkout of commit `21803c5` (no change and no untracked file in
+the working tree). Releases 1.0 (run `pass-3`), 1.1 (run `pass-4`) and 1.2
+(run `pass-5`, commit `ce19ceb`) are superseded. `make views` had rebuilt the
+patch ECO and every stage after it from the same flow files, so the run found
+every stage up to date (`runs/pass-6.rst`). The design is **not signed off**:
+the sign-off command ended in SIGNOFF OPEN with 28 checks passed and one open,
 the die-area goal, which stands in `signoff/pending` with its cause, as does
 the walk time below. Every project check passed. The picture is the final
 database of that run (`make picture-routed`); `doc/images/sf_slice_clock.png`
@@ -25,26 +25,26 @@ shows its clock tree by level (`make picture-clock`).
 
 ## Targets and results
 
-Every figure below is from run `pass-5` (release 1.2) unless its row names
+Every figure below is from run `pass-6` (release 1.3) unless its row names
 another run. Timing is extracted, with 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.909 ns, setup slack >= 0 | met, +2.8 ps (bank 1's write-queue slot select into its SEC-DED syndrome) | `pass-5` |
-| Hold at FF | met | met in both modes (+3.3 ps at FF) | `pass-5` |
-| APB clock and scan shift | 100 MHz | met; `pclk` has its own tree (root buffer at the port) | `pass-5` |
-| Clock uncertainty | 27 ps setup, 10 ps hold | in the SDC, held by `signoff` | `pass-5` |
-| Port budgets | 364 ps, 455 ps on back-invalidation, 4 ns on APB | in the SDC; port register skew 30.8 ps at SS (limit 45.45 ps) | `pass-5` |
-| Core insertion delay | at most 350 ps | 329.6 ps at SS (mean 295.5 ps, skew 79.6 ps) and 242.2 ps at FF, both modes | `pass-5` |
-| Clock pin slew | at most 60 ps | 37.4 ps at TT, 46.2 ps at SS | `pass-5` |
-| Data slew | at most 0.32 ns | met, 0.2936 ns at worst (SS) | `pass-5` |
-| SLVT share | at most 32% of cells | 16.6% (18,195 of 109,615 cells) | `pass-5` |
-| Modes | functional and scan shift, full scan, clock gating | 19,105 scan flops in 9 chains, 430 clock gates with `scan_en` as test enable; the shift simulation passes on every chain | `pass-5` |
-| Outline and starting utilization | about 3:2, 52% | 329.24 x 219.51 um core (1.500), 52.03% with the scan flops; die 74,660 um2 against the 72,500 um2 goal | `pass-3` floorplan, checked in `pass-5` |
-| Pin sides | data west, APB and scan south | met | `pass-5` |
-| Static IR drop | at most 2.5% a rail | VDD 0.29%, VSS 0.30% at 79.3 mW over the M7 pins | `pass-5` |
-| Stack | nothing above M7 | met in the routed database and the GDS | `pass-5` |
-| DRC and LVS | no class of error beyond a stock block's | met; the deck judged 157 of the die's 782 windows | `pass-5` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.909 ns, setup slack >= 0 | met, +5.6 ps (bank 3's write-queue slot select into its SEC-DED parity) | `pass-6` |
+| Hold at FF | met | met in both modes (+3.3 ps at FF) | `pass-6` |
+| APB clock and scan shift | 100 MHz | met; `pclk` has its own tree (root buffer at the port) | `pass-6` |
+| Clock uncertainty | 27 ps setup, 10 ps hold | in the SDC, held by `signoff` | `pass-6` |
+| Port budgets | 364 ps, 455 ps on back-invalidation, 4 ns on APB | in the SDC; port register skew 30.5 ps at SS (limit 45.45 ps) | `pass-6` |
+| Core insertion delay | at most 350 ps | 325.0 ps at SS (mean 291.7 ps, skew 78.8 ps) and 238.4 ps at FF, both modes | `pass-6` |
+| Clock pin slew | at most 60 ps | 37.5 ps at TT, 46.3 ps at SS | `pass-6` |
+| Data slew | at most 0.32 ns | met, 0.3085 ns at worst (FF) | `pass-6` |
+| SLVT share | at most 32% of cells | 16.6% (18,197 of 109,615 cells) | `pass-6` |
+| Modes | functional and scan shift, full scan, clock gating | 19,105 scan flops in 9 chains, 430 clock gates with `scan_en` as test enable; the shift simulation passes on every chain | `pass-6` |
+| Outline and starting utilization | about 3:2, 52% | 329.24 x 219.51 um core (1.500), 52.03% with the scan flops; die 74,660 um2 against the 72,500 um2 goal | `pass-3` floorplan, checked in `pass-6` |
+| Pin sides | data west, APB and scan south | met | `pass-6` |
+| Static IR drop | at most 2.5% a rail | VDD 0.29%, VSS 0.30% at 79.3 mW over the M7 pins | `pass-6` |
+| Stack | nothing above M7 | met in the routed database and the GDS | `pass-6` |
+| DRC and LVS | no class of error beyond a stock block's | met; the deck judged 157 of the die's 782 windows | `pass-6` |
 | Lookup latency, idle slice | at most 8 cycles | 8 | testbench `test=workload` on the RTL |
 | Lookups per cycle | at least 0.97 | 0.9752 | testbench `test=workload` on the RTL, W = 2 |
 | Allocations per cycle | at least 0.97 of W/32 | 0.0615, 0.984 of 2/32 | testbench `test=workload` on the RTL, W = 2 |
@@ -56,7 +56,7 @@ count of the floorplan check), because each bank
 path alone is about 5,850 cells; the Size and walk contexts section of
 `doc/plan.rst` derives the corrected planned size by unit. The runs table is
 in `runs/README.rst`, with a record of each run that decided something
-(`runs/pass-5.rst` for this release).
+(`runs/pass-6.rst` for this release).
 
 ## What is closed and what is open
 
@@ -77,16 +77,20 @@ Open, each with its figure and cause in `signoff/pending`:
   utilization with the measured cells);
 - the walk time of review finding R12 (28 cycles against 24).
 
-A second draw of DRC windows after the release run (`signoff run --only drc
---seed 7`) found two M6.W.3 markers at one end of a short clock trunk segment:
-the trunk's 64 nm width is an even multiple of the minimum width, which the
-deck forbids on a shape under 641 nm long. Five trunk segments are that short,
-so the block can hold up to ten such markers. The release run's own draw
-passed, so they are not in `signoff/pending`. Since the release, the patch
-stage routes the trunk at 96 nm, three times the minimum width. A trial of
-that stage on the same database passed both draws of windows with setup at
-+0.4 ps, but the whole sign-off has not yet run on it, so release 1.2 stays
-the layout of commit `ce19ceb` (`runs/pass-5.rst`).
+Release 1.2 could hold up to ten M6.W.3 and M7.W.3 markers at the ends of
+short clock trunk segments, since the trunk's 64 nm width is an even multiple
+of the minimum width, which the deck forbids on a shape under 641 nm long; a
+second draw of DRC windows (`signoff run --only drc --seed 7`) found two. The
+patch stage now routes the trunk at 96 nm, three times the minimum width, and
+on release 1.3 both the release run's draw and the draw with seed 7 passed.
+The deck judges 157 of the die's 782 windows on each draw, so the other
+windows were not checked.
+
+The mutant check of the release run left four survivors. After the run the
+bench gained one case, which catches one of them, and the Mutants section of
+`doc/plan.rst` gives the reasons why the other three cannot change behaviour
+at the ports. The release run's bench, mutant and coverage figures are those
+of the bench before that case.
 
 The RTL is frozen from commit `845979b`; the only change since, the removal of
 three package functions that no RTL calls, is named by the coverage report in
