@@ -84,7 +84,10 @@ second draw of DRC windows (`signoff run --only drc --seed 7`) found two. The
 patch stage now routes the trunk at 96 nm, three times the minimum width, and
 on release 1.3 both the release run's draw and the draw with seed 7 passed.
 The deck judges 157 of the die's 782 windows on each draw, so the other
-windows were not checked.
+windows were not checked. Neither 64 nor 96 nm is a width of the technology
+LEF's width table for M6 and M7 (32, 160, 288, 416 and 544 nm); the deck and
+the router accept the trunk, but a chip DRC that enforces that table would
+report its 13 nets.
 
 The mutant check of the release run left four survivors. After the run the
 bench gained one case, which catches one of them, and the Mutants section of
