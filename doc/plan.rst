@@ -753,6 +753,13 @@ die, with its 2.16 um margin, is 333.56 by 223.83 um (74,660 um2). The
 floorplan check measures the utilization on the database with the scan flops
 in place, before the power grid.
 
+The die is 2,160 um2 over the 72,500 um2 goal. The core alone (72,271 um2)
+is under it, so a margin of at most 0.20 um between core and die on each
+side would meet the goal at the same utilization, for example one row
+(0.27 um) at the south and north edges and none at the west and east. That
+puts the pins at the edge of the rows and needs a new floorplan and every
+stage after it. It has not been tried.
+
 The macros form four way columns in the east, each with bank 0 in the south
 and bank 1 in the north. The upper macro of each column is mirrored about the
 x axis, so both banks' control pins meet at mid-height. Way 0 is mirrored in y
