@@ -1,5 +1,5 @@
 Pass 6: clock trunk at three times the minimum width, and a setup margin
-=======================================================================
+========================================================================
 
 Pass 6 keeps every stage of pass 5 up to the Vt swaps and runs the patch ECO
 again with two changes. The clock trunk is routed at 96 nm on M6 and M7 in
