@@ -756,9 +756,11 @@ in place, before the power grid.
 The die is 2,160 um2 over the 72,500 um2 goal. The core alone (72,271 um2)
 is under it, so a margin of at most 0.20 um between core and die on each
 side would meet the goal at the same utilization, for example one row
-(0.27 um) at the south and north edges and none at the west and east. That
-puts the pins at the edge of the rows and needs a new floorplan and every
-stage after it. It has not been tried.
+(0.27 um) at the south and north edges and none at the west and east. Run
+`trial-5` kept the core with 2 sites (0.108 um) at the west and east and one
+row at the south and north, for a die of 72,496 um2, and met every
+floorplan target through placement. The clock tree, routing and the ECO
+stages have not run on that floorplan.
 
 The macros form four way columns in the east, each with bank 0 in the south
 and bank 1 in the north. The upper macro of each column is mirrored about the

@@ -1,0 +1,50 @@
+Trial 5: a core-to-die margin that meets the die-area goal
+==========================================================
+
+The die of passes 3 to 6 is 74,660 um2 against the 72,500 um2 goal, while
+its core alone is 72,271 um2 at the specification's 52% starting
+utilization. The floorplan stage had put 40 sites (2.16 um) between core and
+die at the west and east edges and 8 rows (2.16 um) at the south and north
+edges, which adds 2,389 um2. Trial 5 keeps the core and changes only that
+margin, to 2 sites (0.108 um) and 1 row (0.27 um), in a copy of the
+checkout with a build folder of its own. It ran `make flow-ci`: synthesis,
+the floorplan, scan flops, the power grid, timing-driven placement, chain
+stitching and the floorplan check.
+
+::
+
+   Cells with scan flops 15260.9 um2, macros 22344.0 um2, core 329.24 x 219.51 um, utilization 52.03%
+   PASS pin sides: 193 data and clock pins west, 110 APB and scan pins south, clk and rst_n at mid-height
+   check_floorplan: every target met
+
+The die is 329.454 by 220.05 um (72,496 um2), under the goal. Every target of
+the floorplan check passed, and `signoff run --early` on the placed database,
+in its own folder, passed its placement, constraint, exception and SDC
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, after placement with ideal clocks
+     - Pass 3 placement (2.16 um margin)
+     - Trial 5 (0.108 and 0.27 um margin)
+   * - Die area
+     - 74,660 um2
+     - 72,496 um2
+   * - Setup WNS at SS after repair
+     - -1.8 ps
+     - -7.7 ps
+   * - Setup TNS at SS after repair
+     - -0.005 ns
+     - -0.008 ns
+   * - Hold WNS at FF
+     - -13.0 ps
+     - -13.3 ps
+
+The pass-3 figures are from the placement log in the main build folder,
+which pass 3 wrote and passes 4 to 6 kept. The clock tree, routing, the ECO
+stages, DRC and the whole sign-off were not run on this floorplan. The patch
+stage names instances of the pass-4 placement, so it would stop on a new
+placement (FLW 802 or 803) until it finds its net by query. Pins now sit 0.108 um
+from the rows at the west edge and one row from them at the south edge;
+whether the router reaches them without new markers is not known.

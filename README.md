@@ -75,8 +75,9 @@ Open, each with its figure and cause in `signoff/pending`:
 - the die-area goal, whose assumed cell area is 1,161 um2 under the measured
   one (the outline of run `pass-3` meets the specification's 52% starting
   utilization with the measured cells); the core alone is under the goal, and
-  a core-to-die margin of 0.20 um or less in place of 2.16 um would meet it,
-  which needs a new floorplan and has not been tried;
+  with a core-to-die margin of 0.108 and 0.27 um in place of 2.16 um, run
+  `trial-5` met it (72,496 um2) through placement, but the stages after
+  placement have not run on that floorplan;
 - the walk time of review finding R12 (28 cycles against 24).
 
 Release 1.2 could hold up to ten M6.W.3 and M7.W.3 markers at the ends of
