@@ -41,9 +41,38 @@ checks.
      - -13.0 ps
      - -13.3 ps
 
-The pass-3 figures are from the placement log in the main build folder,
-which pass 3 wrote and passes 4 to 6 kept. The clock tree, routing, the ECO
-stages, DRC and the whole sign-off were not run on this floorplan. The patch
+The trial then ran the clock tree stage and the chain reorder stage of the
+flow (`make reorder`) on that placement. The project's own tree was built
+from the new floorplan by the same queries, and its placement-based figures
+are close to those of the clock tree stage of pass 4, which passes 5 and 6
+kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, before routing
+     - Pass 4 clock tree stage
+     - Trial 5
+   * - `core_clk` arrival at the 19,019 register clock pins
+     - 253.0 to 331.7 ps, mean 298.9 ps
+     - 253.2 to 322.0 ps, mean 295.6 ps
+   * - Worst register clock pin slew
+     - 52.2 ps
+     - 46.1 ps
+   * - Hold buffers of the clock tree stage
+     - 3,493
+     - 3,328
+   * - Setup WNS at SS after the clock tree stage's repair
+     - +0.8 ps
+     - -0.3 ps (TNS -0.46 ps)
+   * - Setup WNS at SS after chain reordering
+     - -35.1 ps (TNS -1.36 ns)
+     - -48.0 ps (TNS -1.58 ns)
+
+The pass-3 placement figures are from the placement log in the main build
+folder, which pass 3 wrote and passes 4 to 6 kept, and the pass-4 figures
+from its clock tree and reorder logs there. Routing, the ECO stages, DRC and
+the whole sign-off were not run on this floorplan. The patch
 stage names instances of the pass-4 placement, so it would stop on a new
 placement (FLW 802 or 803) until it finds its net by query. Pins now sit 0.108 um
 from the rows at the west edge and one row from them at the south edge;
