@@ -760,7 +760,8 @@ side would meet the goal at the same utilization, for example one row
 `trial-5` kept the core with 2 sites (0.108 um) at the west and east and one
 row at the south and north, for a die of 72,496 um2, and met every
 floorplan target through placement. Its clock tree came out as that of the
-current floorplan. Routing and the ECO stages have not run on it.
+current floorplan, and it routed with no overflow and no router violation.
+The ECO stages and the sign-off have not run on it.
 
 The macros form four way columns in the east, each with bank 0 in the south
 and bank 1 in the north. The upper macro of each column is mirrored about the

@@ -128,12 +128,12 @@ below the table explain the runs that decided something.
      - 16,346
    * - `trial-5`
      - frozen RTL; pass-3 core with a 0.108 and 0.27 um core-to-die margin
-     - clock tree and chain reordering
-     - -48.0
-     - -1.58
-     - +9.1
-     - not run
-     - not run
+     - detailed route, before the ECO stages
+     - -2.7 (global route)
+     - -0.015
+     - +8.8
+     - 0
+     - 0 (router)
      - 102,029 at placement
      - 15,188 at placement
    * - `ci`
@@ -156,7 +156,7 @@ Records
 * `trial-3.rst`: the placement after the RTL path fixes at two walk contexts.
 * `trial-4.rst`: scan flops before placement and setup repair after it.
 * `trial-5.rst`: a core-to-die margin that meets the die-area goal, through
-  placement, the clock tree and chain reordering.
+  placement, the clock tree, chain reordering and routing.
 * `pass-1.rst`: scan chains, clock tree, routing, GDS and the whole sign-off.
 * `pass-2.rst`: the same from the clock tree on, with the reorder stage fixed.
 * `pass-3.rst`: the changes for the pass-2 misses, the route stalls and their

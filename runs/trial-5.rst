@@ -69,10 +69,33 @@ kept:
      - -35.1 ps (TNS -1.36 ns)
      - -48.0 ps (TNS -1.58 ns)
 
+The routing stage's global route then had no overflow on any layer, with
+the total usage at 23.1% of the tracks against 22.0% in pass 4, whose die
+held more tracks:
+
+::
+
+   M2             1264291        471337           37.28%             0 /  0 /  0
+   M3             1648476        677935           41.12%             0 /  0 /  0
+   Total          8003891       1846648           23.07%             0 /  0 /  0
+
+After the stage's repair at global route, setup read -2.7 ps (TNS -0.015 ns)
+against -7.3 ps (TNS -0.039 ns) in pass 4, and hold +8.8 ps against
++10.0 ps.
+
+Detailed routing converged to no violation in ten iterations (52,005,
+11,467, 9,645, 519, 43, 22, 21, 20, 20 and 0), where pass 4 took nine, and
+the stage took 58 minutes:
+
+::
+
+   Detailed route left 0 violations
+   Design area 38890 um^2 54% utilization.
+
 The pass-3 placement figures are from the placement log in the main build
 folder, which pass 3 wrote and passes 4 to 6 kept, and the pass-4 figures
-from its clock tree and reorder logs there. Routing, the ECO stages, DRC and
-the whole sign-off were not run on this floorplan. The patch
+from its clock tree, reorder and routing logs there. Extracted timing, the
+ECO stages, DRC and the whole sign-off were not run on this floorplan. The patch
 stage names instances of the pass-4 placement, so it would stop on a new
 placement (FLW 802 or 803) until it finds its net by query. Pins now sit 0.108 um
 from the rows at the west edge and one row from them at the south edge;

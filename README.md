@@ -76,8 +76,9 @@ Open, each with its figure and cause in `signoff/pending`:
   one (the outline of run `pass-3` meets the specification's 52% starting
   utilization with the measured cells); the core alone is under the goal, and
   with a core-to-die margin of 0.108 and 0.27 um in place of 2.16 um, run
-  `trial-5` met it (72,496 um2) through the clock tree and chain reordering,
-  but routing and the stages after it have not run on that floorplan;
+  `trial-5` met it (72,496 um2) through detailed routing with no router
+  violation, but the ECO stages and the sign-off have not run on that
+  floorplan;
 - the walk time of review finding R12 (28 cycles against 24).
 
 Release 1.2 could hold up to ten M6.W.3 and M7.W.3 markers at the ends of
