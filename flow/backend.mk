@@ -92,7 +92,7 @@ $(SWAP_DB): $(SLICE_BUILD)/swap/inputs.md5
 	rm -f $@
 	$(OPENROAD_RUN) -log $(SLICE_BUILD)/swap/swap.log flow/eco_swap.tcl
 
-# Patch ECO on the swapped database: one buffer on a setup path and V1 keep-outs in the clock gates, routed again
+# Patch ECO on the swapped database: V1 keep-outs in the clock gates and the wider trunk rule, routed again
 PATCH_DB := $(SLICE_BUILD)/patch/patched.odb
 
 patch: $(PATCH_DB)

@@ -56,61 +56,9 @@ proc record_figures {stage} {
 record_figures before
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {input_pins slew cap fanout}
 
-# Find an instance by its name in the netlist
-proc find_instance {name} {
-  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 802 "the swapped database has no instance $name"
-  }
-  return $inst
-}
-
-# Note the nets whose wires the patch must route again
-# The global router tracks the nets that the edits below touch from here on.
+# Open an incremental global route
+# The patch changes no net, so every guide of the ECO stage stands and the router only refreshes them.
 global_route -start_incremental
-set changed {}
-
-# Take the south loads of bank 5's queue override off its northern buffer
-# Placement buffered queue_override_valid from the OR2 beside its loads at y = 149 um through two buffers 42 um
-# north (place11333, place11328), and the 34-load net of the second runs back down. In run pass-4 the far pin of
-# that net saw 208 ps of slew and 68 ps of wire delay on the two paths that missed setup. A new buffer beside the
-# OR2 takes every load south of the midpoint between the OR2 and the northern buffer.
-set driver [find_instance {gen_bank[5].u_bank/u_queue/_3281_}]
-set first_buffer [find_instance {gen_bank[5].u_bank/place11333}]
-set north_buffer [find_instance {gen_bank[5].u_bank/place11328}]
-set feed [[$driver findITerm Y] getNet]
-set branch [[$north_buffer findITerm Y] getNet]
-set first_output [[$first_buffer findITerm Y] getNet]
-if {[[$first_buffer findITerm A] getNet] ne $feed || [[$north_buffer findITerm A] getNet] ne $first_output} {
-  utl::error FLW 803 "queue_override_valid of bank 5 is no longer buffered as in run pass-4"
-}
-set split_y [expr {([[$driver getBBox] yMin] + [[$north_buffer getBBox] yMin]) / 2}]
-set loads {}
-set sum_x 0
-set sum_y 0
-foreach iterm [$branch getITerms] {
-  if {[$iterm isInputSignal]} {
-    set box [[$iterm getInst] getBBox]
-    if {[$box yMin] < $split_y} {
-      lappend loads $iterm
-      incr sum_x [$box xMin]
-      incr sum_y [$box yMin]
-    }
-  }
-}
-set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] patch_override_buffer]
-set south [odb::dbNet_create $block patch_override_south]
-[$buffer findITerm A] connect $feed
-[$buffer findITerm Y] connect $south
-foreach iterm $loads {
-  $iterm disconnect
-  $iterm connect $south
-}
-$buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-$buffer setPlacementStatus PLACED
-lappend changed [$feed getName] [$branch getName] [$south getName]
-puts "Moved [llength $loads] of [expr {[llength $loads] + [llength [$branch getITerms]] - 1}] loads of\
-  [$branch getName] to [$south getName], below y = [expr {$split_y / 1000.0}] um"
 
 # Keep router vias 23 nm from the V1 cuts inside the clock gates
 # The kit's LEF gives V1 a spacing of 18 nm, but its rule deck wants 23 nm corner to corner between two V1 cuts
@@ -149,28 +97,8 @@ foreach master [lsort -unique $gate_masters] {
 }
 puts "Added $keepouts V1 keep-outs to [llength [lsort -unique $gate_masters]] clock gate masters"
 
-# Legalize the new buffer, with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ne $buffer && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Close the global route
 global_connect
-
-# Route the changed nets globally
-foreach name $changed {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 global_route -end_incremental -congestion_report_file $patch_dir/congestion.rpt
 set antennas [check_antennas -report_file $patch_dir/antenna_global.rpt]
 if {$antennas} {
@@ -190,10 +118,9 @@ foreach name {M6 M7} {
 }
 
 # Route every net again from its guide
-# Among the kept wires the changed nets stalled at 37 markers, 11 of them the vias at the new keep-outs, which the
-# router did not move. With every data net near the new buffer routed again as well, the route stalled at 2,477.
-# With every wire destroyed the router starts as the routing stage did, and the ECO stage's route of this kind
-# converged.
+# In run pass-5 a route among the kept wires stalled at 37 markers, 11 of them vias at the new keep-outs that the
+# router did not move. With every wire destroyed the router starts as the routing stage did, and the ECO stage's
+# route of this kind converged.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -312,15 +239,11 @@ if {[dict get $figures after hold_wns] < 0 && [dict get $figures routed hold_wns
 }
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay max -through [get_pins -of_objects [get_nets patch_override_south]] \
-  -fields {input_pins slew cap fanout}
 
 # Summarize the patch
 set summary [open $patch_dir/patch_changes.txt w]
 puts $summary "# Written by flow/eco_patch.tcl from [file tail $build_dir]/swap/swapped.odb"
-puts $summary "\nCells added: 1 (patch_override_buffer, BUFx6f_ASAP7_75t_SL)"
-puts $summary "Loads moved from [$branch getName] to patch_override_south: [llength $loads]"
-puts $summary "V1 keep-outs added to the clock gates: $keepouts"
+puts $summary "\nV1 keep-outs added to the clock gates: $keepouts"
 puts $summary "Nets routed again: every net"
 puts $summary "Cells swapped to a faster Vt after the route: $swaps"
 puts $summary "\n[format {%-28s %10s %10s %10s} Figure Before Routed After]"

@@ -50,9 +50,9 @@ set aspect 1.5
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {floor(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {floor($core_height * $aspect / $site_width) * $site_width}]
-set margin [expr {40 * $site_width}]
+set margin [expr {2 * $site_width}]
 set core_left $margin
-set core_bottom [expr {8 * $row_height}]
+set core_bottom [expr {1 * $row_height}]
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 puts [format "Cells with scan flops %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
