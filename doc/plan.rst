@@ -748,20 +748,15 @@ the eight macros, at a starting utilization of 52% and an aspect of 3:2. The
 synthesized cells take 13,868 um2, and the scan flops add 1,393 um2, since
 each of the 19,105 SDFHx1 is 0.073 um2 larger than the DFFHQNx1 that it
 replaces. With the macros' 22,344 um2 that is 37,605 um2, so the core is
-329.24 by 219.51 um, both sides rounded down to whole sites and rows, and the
-die, with its 2.16 um margin, is 333.56 by 223.83 um (74,660 um2). The
-floorplan check measures the utilization on the database with the scan flops
-in place, before the power grid.
-
-The die is 2,160 um2 over the 72,500 um2 goal. The core alone (72,271 um2)
-is under it, so a margin of at most 0.20 um between core and die on each
-side would meet the goal at the same utilization, for example one row
-(0.27 um) at the south and north edges and none at the west and east. Run
-`trial-5` kept the core with 2 sites (0.108 um) at the west and east and one
-row at the south and north, for a die of 72,496 um2, and met every
-floorplan target through placement. Its clock tree came out as that of the
-current floorplan, and it routed with no overflow and no router violation.
-The ECO stages and the sign-off have not run on it.
+329.24 by 219.51 um, both sides rounded down to whole sites and rows. The
+core alone (72,271 um2) is under the 72,500 um2 goal for the die, so the
+margin between core and die is kept small, 2 sites (0.108 um) at the west
+and east edges and one row (0.27 um) at the south and north. The die is then
+329.454 by 220.05 um (72,496 um2). The floorplan check measures the
+utilization on the database with the scan flops in place, before the power
+grid. Runs `pass-3` to `pass-6` had a margin of 2.16 um on every side and a
+die of 74,660 um2. Run `trial-5` tried the small margin through detailed
+routing, and run `pass-7` took it to the sign-off.
 
 The macros form four way columns in the east, each with bank 0 in the south
 and bank 1 in the north. The upper macro of each column is mirrored about the

@@ -56,9 +56,101 @@ proc record_figures {stage} {
 record_figures before
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {input_pins slew cap fanout}
 
-# Open an incremental global route
-# The patch changes no net, so every guide of the ECO stage stands and the router only refreshes them.
+# Note the nets whose wires the patch must route again
+# The global router tracks the nets that the edits below touch from here on.
 global_route -start_incremental
+set changed {}
+
+# Split the far loads off the slowest wire of each path that misses setup
+# Placement can buffer a net from one end and reach its far loads through one long wire whose slew no Vt swap
+# mends (run pass-4: 208 ps at a far pin of bank 5's queue override; run pass-7: 159 ps in way 0's write buffer).
+# On each endpoint that misses setup at SS, the input pin with the largest wire delay names the net, and a new
+# buffer at the centroid of the loads nearer that pin than the net's driver takes them from the same net.
+set split_wire_ps 20
+set split_loads 8
+set split_nets {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  set pins [[$path_end path] pins]
+  set worst_wire 0
+  set worst_load ""
+  for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+    set load [lindex $pins $index]
+    set driver [lindex $pins [expr {$index + 1}]]
+    if {[get_property $load clocks] ne "" || [get_property $load direction] ne "input"
+        || [get_property $driver direction] ne "output"} {
+      continue
+    }
+    set wire [expr {max([get_property $load arrival_max_rise] - [get_property $driver arrival_max_rise],
+      [get_property $load arrival_max_fall] - [get_property $driver arrival_max_fall])}]
+    if {$wire > $worst_wire} {
+      set worst_wire $wire
+      set worst_load $load
+    }
+  }
+  if {$worst_load eq "" || $worst_wire < $split_wire_ps} {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $worst_load]]
+  if {[dict exists $split_nets $net]} {
+    continue
+  }
+  dict set split_nets $net [list [get_full_name [get_cells -of_objects $worst_load]] $worst_wire]
+}
+
+set split_buffers {}
+foreach {name entry} $split_nets {
+  lassign $entry load_name wire
+  set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  set critical [$block findInst [string map {[ \\[ ] \\]} $load_name]]
+  if {[$net getFirstOutput] eq "NULL"} {
+    puts "Kept [$net getName]: a port drives it"
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < $split_loads} {
+    puts "Kept [$net getName]: [llength $loads] loads, fewer than $split_loads"
+    continue
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    set to_critical [expr {abs([$box xMin] - [[$critical getBBox] xMin]) + abs([$box yMin] - [[$critical getBBox] yMin])}]
+    set to_driver [expr {abs([$box xMin] - [[$driver getBBox] xMin]) + abs([$box yMin] - [[$driver getBBox] yMin])}]
+    if {$to_critical < $to_driver} {
+      lappend far $iterm
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+    }
+  }
+  if {[llength $far] < 2} {
+    puts "Kept [$net getName]: [llength $far] load nearer [$critical getName] than the driver"
+    continue
+  }
+  set buffer_name patch_split_buffer_[llength $split_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] $buffer_name]
+  set far_net [odb::dbNet_create $block patch_split_net_[llength $split_buffers]]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  lappend split_buffers $buffer
+  lappend changed [$net getName] [$far_net getName]
+  puts [format "Moved %d of %d loads of %s (%.1f ps of wire to %s) to %s behind %s" [llength $far] [llength $loads] \
+    [$net getName] $wire $load_name [$far_net getName] $buffer_name]
+}
+puts "Added [llength $split_buffers] buffers on the slowest wires of the failing paths"
 
 # Keep router vias 23 nm from the V1 cuts inside the clock gates
 # The kit's LEF gives V1 a spacing of 18 nm, but its rule deck wants 23 nm corner to corner between two V1 cuts
@@ -97,8 +189,28 @@ foreach master [lsort -unique $gate_masters] {
 }
 puts "Added $keepouts V1 keep-outs to [llength [lsort -unique $gate_masters]] clock gate masters"
 
-# Close the global route
+# Legalize the new buffers, with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $split_buffers $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 global_connect
+
+# Route the changed nets globally
+foreach name $changed {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 global_route -end_incremental -congestion_report_file $patch_dir/congestion.rpt
 set antennas [check_antennas -report_file $patch_dir/antenna_global.rpt]
 if {$antennas} {
@@ -239,11 +351,18 @@ if {[dict get $figures after hold_wns] < 0 && [dict get $figures routed hold_wns
 }
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+foreach buffer $split_buffers {
+  report_checks -path_delay max -through [get_pins [$buffer getName]/Y] -fields {input_pins slew cap fanout}
+}
 
 # Summarize the patch
 set summary [open $patch_dir/patch_changes.txt w]
 puts $summary "# Written by flow/eco_patch.tcl from [file tail $build_dir]/swap/swapped.odb"
-puts $summary "\nV1 keep-outs added to the clock gates: $keepouts"
+puts $summary "\nBuffers added on the slowest wire of a failing path: [llength $split_buffers]"
+foreach {name entry} $split_nets {
+  puts $summary [format "  %s, %.1f ps of wire to %s" $name [lindex $entry 1] [lindex $entry 0]]
+}
+puts $summary "V1 keep-outs added to the clock gates: $keepouts"
 puts $summary "Nets routed again: every net"
 puts $summary "Cells swapped to a faster Vt after the route: $swaps"
 puts $summary "\n[format {%-28s %10s %10s %10s} Figure Before Routed After]"
