@@ -100,3 +100,6 @@ stage names instances of the pass-4 placement, so it would stop on a new
 placement (FLW 802 or 803) until it finds its net by query. Pins now sit 0.108 um
 from the rows at the west edge and one row from them at the south edge;
 whether the router reaches them without new markers is not known.
+
+Run `pass-7` took this floorplan on from the routed database, through the ECO
+stages and the sign-off, with a patch stage that finds its net by query.
