@@ -12,27 +12,39 @@ ports and registers do is described in the interface description
 (Langholm-SF slice interface), and how the slice works is described in the
 specification (Langholm-SF slice specification).
 
-The layout described here is that of run `pass-6`, which is release 1.3 of
-the block and replaces release 1.2 (run `pass-5`). Pass 6 keeps every stage of
-pass 5 up to the Vt swaps, so the synthesis, floorplan, power grid and pins
-are still those of pass 3 and the placement and clock tree those of pass 4.
-After the Vt swaps and ahead of fill, the patch ECO of pass 5 is run again. A
-new buffer beside the OR2 that drives bank 5's `queue_override_valid`
-(`patch_override_buffer`, BUFx6f_ASAP7_75t_SL) takes 24 of the 34 loads of a
-buffer 42 um north, whose long wire back to those loads caused a setup miss
-in pass 4. V1 keep-outs 5 nm larger than each V1 cut of the clock gate cell
-ICGx8DC_ASAP7_75t_SL hold the router's vias to the rule deck's 23 nm corner
-spacing (V1.S.2). Two things are new in this release. Before the patch routes
-every signal and clock net again from its global route, it sets the clock
-trunk's rule `clock_trunk` to 96 nm on M6 and M7, three times the minimum
-width, which removes the M6.W.3 markers that release 1.2 could hold. After
-extraction, the patch swaps cells to a faster Vt while the setup slack at SS
-is under 5 ps, and it stops if the swaps make hold miss. Every wire and every
-clock arrival therefore comes from the new route. The sign-off of this run
-ended in SIGNOFF OPEN on the die-area goal alone, so the block is not signed
-off, and the misses that concern you are listed under Open items. Every
-figure that depends on the layout stands in a table or sentence that names
-the run that made it.
+The layout described here is that of run `pass-7`, which is release 1.4 of
+the block and replaces release 1.3 (run `pass-6`). The synthesis and the core
+are those of earlier releases, but the floorplan leaves a narrower margin
+between core and die: 2 sites (0.108 um) at the west and east edges and one
+row (0.27 um) at the south and north edges, where runs `pass-3` to `pass-6`
+left 2.16 um on every side. The die shrinks to 329.454 x 220.05 um
+(72,496 um2), under the 72,500 um2 goal of the specification, and the pins
+and supply straps move with the core (see Outline and pins). Every stage from
+the floorplan on was run again on the new floorplan: the power grid,
+placement, the project's own clock tree, chain stitching and reordering,
+routing, the ECO stage, the Vt swaps and the patch stage.
+
+The patch stage runs after the Vt swaps and ahead of fill. On every endpoint
+that still misses setup at SS, it takes the input pin with the largest wire
+delay, and it moves the loads of that net that lie nearer that pin than the
+driver behind a new BUFx6f_ASAP7_75t_SL at their centroid. In run `pass-7`
+one endpoint missed, `c_parity` of bank 1 at -9.0 ps, behind a 25-load net of
+the way 0 write buffer (`gen_way[0].u_writes/net10713`), and the new buffer
+`patch_split_buffer_0` took 16 of its loads. The bank-5 buffer of earlier
+releases (`patch_override_buffer`) is no longer added. The stage then adds
+V1 keep-outs 5 nm larger than each V1 cut of the clock gate cell
+ICGx8DC_ASAP7_75t_SL, which hold the router's vias to the rule deck's 23 nm
+corner spacing (V1.S.2), and sets the clock trunk's rule `clock_trunk` to
+96 nm on M6 and M7, three times the minimum width. It routes every signal and
+clock net again from its global route, extracts, and swaps cells to a faster
+Vt while the setup slack at SS is under 5 ps, and it stops if the swaps make
+hold miss. In run `pass-7` the stage's own extraction read +3.6 ps of setup
+slack at SS after the route and +6.5 ps after four swaps, with +3.8 ps of
+hold at FF. Every wire and every clock arrival therefore comes from the route
+of run `pass-7`. The sign-off of this run ended in SIGNOFF PASS with the
+die-area goal met, and the items that still concern you are listed under Open
+items. Every figure that depends on the layout stands in a table or sentence
+that names the run that made it.
 
 Hand-off views
 --------------
@@ -84,11 +96,16 @@ and each timing model with the flat block.
 
 The abstract and both timing models are also kept in the repository under
 `views/`. They were written by `make views` from the final database of run
-`pass-6` and are byte for byte the files of that run's build folder. The
-abstract is also byte for byte that of releases 1.0 to 1.2, because passes 4
-to 6 kept the outline, pins and grid of pass 3. It therefore carries the
-outline, pin map and supply straps given under Outline and pins. The timing
-models differ from those of release 1.2, because every net was routed again.
+`pass-7` and are byte for byte the files of that run's build folder. The
+abstract carries the outline, pin map and supply straps given under Outline
+and pins. It replaces the abstract of releases 1.0 to 1.3, whose outline,
+pins, straps and obstruction all lie elsewhere, so you must read the new
+abstract into your floorplan. The timing models differ from those of
+release 1.3, because the block was placed and routed again. Taken arc by arc
+at the smallest load of each table, a clock-to-output delay of run `pass-7`
+lies between 55 ps earlier and 69 ps later than in release 1.3 at SS (6.5 ps
+earlier at the median), and a setup figure between 70 ps lower and 63 ps
+higher. Time your interface paths again with the new models.
 
 The synthesis netlist (`build/sf_slice/synth/1_synth.v`) is not copied into
 the views folder. It is the reference of the sign-off's equivalence check.
@@ -125,33 +142,33 @@ characterised with ideal transitions on the inputs and clocks. The models
 have two further limits that you should allow for.
 
 * A model has no minimum clock-to-output delay, so a hold check at the top
-  level on a path from a slice output uses the latest output. In run `pass-6`
-  the earliest output at the SDC's loads is up to 35.9 ps (SS) and 20.6 ps
+  level on a path from a slice output uses the latest output. In run `pass-7`
+  the earliest output at the SDC's loads is up to 34.4 ps (SS) and 18.9 ps
   (FF) ahead of the model's figure, both on `binv_valid`.
 * An output table follows the delay of the last driver with load but not the
   delay of its wire to the pin. At the SDC's loads the flat block's
-  clock-to-output in run `pass-6` is up to 6.4 ps later than the model's at
-  SS (on `binv_addr[5]`) and 8.9 ps at FF (on `binv_addr[3]`), with a median
-  of 0.8 ps at both corners.
+  clock-to-output in run `pass-7` is up to 5.7 ps later than the model's at
+  SS and 8.3 ps at FF, both on `binv_addr[1]`, with a median of 0.5 ps at
+  both corners.
 
-.. list-table:: Timing models, run pass-6, release 1.3
+.. list-table:: Timing models, run pass-7, release 1.4
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - `clk` insertion delay, rising edge
-     - 210.17 to 297.26 ps
-     - 144.16 to 220.79 ps
+     - 210.47 to 297.07 ps
+     - 145.37 to 221.06 ps
    * - `pclk` insertion delay, rising edge
-     - 74.00 to 83.88 ps
-     - 49.81 to 56.07 ps
+     - 73.39 to 84.82 ps
+     - 49.37 to 56.36 ps
    * - `clk` pin capacitance
-     - 2.65 fF
-     - 3.14 fF
+     - 2.40 fF
+     - 2.89 fF
    * - `pclk` pin capacitance
-     - 2.64 fF
-     - 3.13 fF
+     - 2.52 fF
+     - 3.01 fF
    * - Figures compared with the flat block
      - 888
      - 888
@@ -179,14 +196,15 @@ delay, setup, hold and clock-to-output figure within 2 ps. An arc that only
 one side has is a failure. The clock-to-output figures at the SDC's loads and
 the earliest outputs are printed as notes and not judged.
 
-On run `pass-6` the abstract matched the layout in all 303 signal pins (193 on
-M4 on the west edge, 110 on M5 on the south edge) and in the 31 M7 straps of
-each supply net, its obstruction covered the layout on every layer, and both
-models matched the flat block as listed above. After the release run,
-`make check-views-faults` showed on the views of run `pass-6` that the check
-fails on an abstract with one signal pin moved by 0.1 um and on a slow model
-with one setup figure raised by 10 ps, as it had on the views of run
-`pass-2`.
+In the sign-off of run `pass-7` the abstract matched the layout in its
+329.454 x 220.05 um outline, in all 303 signal pins (193 on M4 on the west
+edge, 110 on M5 on the south edge) and in the 31 M7 straps of each supply
+net, its obstruction covered the layout on every layer, and both models
+matched the flat block as listed above. `make check-views-faults` was not run
+on the views of run `pass-7`. It last ran on the views of run `pass-6`, after
+that run's sign-off, and showed that the check fails on an abstract with one
+signal pin moved by 0.1 um and on a slow model with one setup figure raised
+by 10 ps.
 
 The check does not compare the netlists with the database or read a model
 into a top-level timing run through a wrapper netlist. The GDS layer stack is
@@ -203,15 +221,16 @@ APB pins. The core is sized from the synthesized cells with their scan flops
 and the eight macros, at a starting utilization of 52% (Floorplan section of
 the specification).
 
-.. list-table:: Outline, run pass-3, kept in run pass-6, release 1.3
+.. list-table:: Outline, run pass-7, release 1.4
    :header-rows: 1
 
    * - Figure
      - Value
    * - Die
-     - 333.56 x 223.83 um (74,660 um2)
+     - 329.454 x 220.05 um (72,496 um2)
    * - Core
-     - 329.24 x 219.51 um (72,271 um2), inset 2.16 um from every die edge
+     - 329.24 x 219.51 um (72,271 um2), inset 0.108 um from the west and
+       east die edges and 0.27 um from the south and north edges
    * - Starting utilization
      - 52.03% (15,261 um2 of synthesized cells with their scan flops and
        22,344 um2 of macros)
@@ -220,16 +239,27 @@ the specification).
    * - Macro halo
      - 2.16 um on every side of each macro
 
+The die is the core with a margin of two placement sites (0.108 um) at the
+west and east edges and one row (0.27 um) at the south and north edges, so it
+is 329.238 + 2 x 0.108 = 329.454 um wide and 219.51 + 2 x 0.27 = 220.05 um
+high. Releases 1.0 to 1.3 kept 2.16 um on every side, which made a die of
+333.56 x 223.83 um (74,660 um2) around the same core and missed the 72,500 um2
+goal.
+
 On the west edge the pins are on M4. `clk` and `rst_n` are at mid-height, the
 responses and back-invalidations are below them and the lookup and eviction
 requests above them. On the south edge the pins are on M5. The APB pins start
 near the south-west corner and the scan pins follow them. Every pin is placed
 on a routing track of its layer. The pins are placed at the floorplan and do
-not move in later stages. Against run `pass-2`, every west-edge pin of run
-`pass-3` is 2.016 um higher, because the core is taller, and the south-edge
-pins have not moved. Runs `pass-4` to `pass-6` kept the floorplan, grid and
-pins of run `pass-3`. The tables below were written from the final DEF of run
-`pass-6` and are the same as those written from runs `pass-3` and `pass-5`.
+not move in later stages. Against run `pass-6` (release 1.3), every
+west-edge pin of run `pass-7` is 1.872 um lower and every south-edge pin is
+2.016 um further west, and the order and pitch of the pins are unchanged. The
+core moved 1.89 um down and 2.052 um west against the die's south-west
+corner, and the pins stay on the tracks of their layers, so against the core
+they now sit 18 nm higher on the west edge and 36 nm further east on the
+south edge. The supply straps moved 2.052 um west with the core, and their
+span is 1.89 um lower. The tables below were written from the final DEF of
+run `pass-7`.
 
 The two tables that follow are written by `scripts/pin_map.py` from a DEF of
 the block, between the comment lines `pin-map-begin` and `pin-map-end` of
@@ -242,11 +272,11 @@ a new run, you run this command from the project root:
    python3 scripts/pin_map.py build/sf_slice/final/final.def --run NAME --update doc/integration.rst
 
 .. pin-map-begin
-.. Generated by scripts/pin_map.py from final.def of run pass-6; do not edit by hand
+.. Generated by scripts/pin_map.py from final.def of run pass-7; do not edit by hand
 
 Positions are pin centres along the edge, measured from the die's south-west corner (y on the west edge, x on the south edge). Signal pin shapes, width by height: M4 0.200 x 0.024 um, M5 0.024 x 0.200 um.
 
-.. list-table:: Signal pins, run pass-6
+.. list-table:: Signal pins, run pass-7
    :header-rows: 1
 
    * - Port
@@ -262,7 +292,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - west
      - M4
-     - 16.860
+     - 14.988
      -
      -
    * - `binv_ready`
@@ -270,7 +300,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - west
      - M4
-     - 17.724
+     - 15.852
      -
      -
    * - `binv_addr[34:0]`
@@ -278,23 +308,23 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 35
      - west
      - M4
-     - 18.588
-     - 47.964
+     - 16.716
+     - 46.092
      - 0.864
    * - `binv_presence[31:0]`
      - output
      - 32
      - west
      - M4
-     - 48.828
-     - 75.612
+     - 46.956
+     - 73.740
      - 0.864
    * - `rsp_valid`
      - output
      - 1
      - west
      - M4
-     - 78.204
+     - 76.332
      -
      -
    * - `rsp_ready`
@@ -302,7 +332,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - west
      - M4
-     - 79.068
+     - 77.196
      -
      -
    * - `rsp_hit`
@@ -310,7 +340,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - west
      - M4
-     - 79.932
+     - 78.060
      -
      -
    * - `rsp_error`
@@ -318,7 +348,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - west
      - M4
-     - 80.796
+     - 78.924
      -
      -
    * - `rsp_presence[31:0]`
@@ -326,15 +356,15 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 32
      - west
      - M4
-     - 81.660
-     - 108.444
+     - 79.788
+     - 106.572
      - 0.864
    * - `clk`
      - input
      - 1
      - west
      - M4
-     - 111.468
+     - 109.596
      -
      -
    * - `rst_n`
@@ -342,7 +372,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - west
      - M4
-     - 112.332
+     - 110.460
      -
      -
    * - `lkp_valid`
@@ -350,7 +380,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - west
      - M4
-     - 114.492
+     - 112.620
      -
      -
    * - `lkp_ready`
@@ -358,7 +388,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - west
      - M4
-     - 115.356
+     - 113.484
      -
      -
    * - `lkp_op[1:0]`
@@ -366,31 +396,31 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 2
      - west
      - M4
-     - 116.220
-     - 117.084
+     - 114.348
+     - 115.212
      - 0.864
    * - `lkp_module[4:0]`
      - input
      - 5
      - west
      - M4
-     - 117.948
-     - 121.404
+     - 116.076
+     - 119.532
      - 0.864
    * - `lkp_addr[34:0]`
      - input
      - 35
      - west
      - M4
-     - 122.268
-     - 151.644
+     - 120.396
+     - 149.772
      - 0.864
    * - `evt_valid`
      - input
      - 1
      - west
      - M4
-     - 154.236
+     - 152.364
      -
      -
    * - `evt_ready`
@@ -398,7 +428,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - west
      - M4
-     - 155.100
+     - 153.228
      -
      -
    * - `evt_module[4:0]`
@@ -406,23 +436,23 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 5
      - west
      - M4
-     - 155.964
-     - 159.420
+     - 154.092
+     - 157.548
      - 0.864
    * - `evt_addr[34:0]`
      - input
      - 35
      - west
      - M4
-     - 160.284
-     - 189.660
+     - 158.412
+     - 187.788
      - 0.864
    * - `pclk`
      - input
      - 1
      - south
      - M5
-     - 4.140
+     - 2.124
      -
      -
    * - `presetn`
@@ -430,7 +460,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - south
      - M5
-     - 4.716
+     - 2.700
      -
      -
    * - `psel`
@@ -438,7 +468,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - south
      - M5
-     - 5.292
+     - 3.276
      -
      -
    * - `penable`
@@ -446,7 +476,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - south
      - M5
-     - 5.868
+     - 3.852
      -
      -
    * - `pwrite`
@@ -454,7 +484,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - south
      - M5
-     - 6.444
+     - 4.428
      -
      -
    * - `pprot[2:0]`
@@ -462,47 +492,47 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 3
      - south
      - M5
-     - 7.020
-     - 8.172
+     - 5.004
+     - 6.156
      - 0.576
    * - `pstrb[3:0]`
      - input
      - 4
      - south
      - M5
-     - 8.748
-     - 10.476
+     - 6.732
+     - 8.460
      - 0.576
    * - `paddr[11:0]`
      - input
      - 12
      - south
      - M5
-     - 11.052
-     - 17.388
+     - 9.036
+     - 15.372
      - 0.576
    * - `pwdata[31:0]`
      - input
      - 32
      - south
      - M5
-     - 17.964
-     - 35.820
+     - 15.948
+     - 33.804
      - 0.576
    * - `prdata[31:0]`
      - output
      - 32
      - south
      - M5
-     - 36.396
-     - 54.252
+     - 34.380
+     - 52.236
      - 0.576
    * - `pready`
      - output
      - 1
      - south
      - M5
-     - 54.828
+     - 52.812
      -
      -
    * - `pslverr`
@@ -510,7 +540,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - south
      - M5
-     - 55.404
+     - 53.388
      -
      -
    * - `scan_en`
@@ -518,7 +548,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - south
      - M5
-     - 57.132
+     - 55.116
      -
      -
    * - `test_mode`
@@ -526,7 +556,7 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 1
      - south
      - M5
-     - 57.708
+     - 55.692
      -
      -
    * - `scan_in[8:0]`
@@ -534,19 +564,19 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 9
      - south
      - M5
-     - 58.284
-     - 62.892
+     - 56.268
+     - 60.876
      - 0.576
    * - `scan_out[8:0]`
      - output
      - 9
      - south
      - M5
-     - 63.468
-     - 68.076
+     - 61.452
+     - 66.060
      - 0.576
 
-.. list-table:: Supply pins, run pass-6
+.. list-table:: Supply pins, run pass-7
    :header-rows: 1
 
    * - Net
@@ -564,18 +594,18 @@ Positions are pin centres along the edge, measured from the die's south-west cor
      - 31
      - 0.544
      - 10.800
-     - 4.976
-     - 328.976
-     - 2.151 to 221.679
+     - 2.924
+     - 326.924
+     - 0.261 to 219.789
    * - `VSS`
      - ground
      - M7
      - 31
      - 0.544
      - 10.800
-     - 3.888
-     - 327.888
-     - 2.151 to 221.679
+     - 1.836
+     - 325.836
+     - 0.261 to 219.789
 
 .. pin-map-end
 
@@ -623,8 +653,8 @@ case analysis, so no path from either pin is timed in any mode. You must
 hold both low in functional operation and let them settle before the clocks
 of a mode start. With `test_mode` high, both reset synchronizers are
 bypassed and the tester drives the resets directly. With `scan_en` high,
-every flop shifts and the 430 clock gates are open, because `scan_en` is
-their test enable.
+every flop shifts and every clock gate is open (432 gates in run `pass-7`),
+because `scan_en` is their test enable.
 
 Clock trees
 ~~~~~~~~~~~
@@ -661,14 +691,15 @@ arrival midway between the early and the late path. The clock check of
 `make check-clock` reports late arrivals, with the 5% late derate, at SS and
 FF only.
 
-The figures below are those of the release run `pass-6`, on the final
+The figures below are those of the release run `pass-7`, on the final
 database with extracted parasitics, and they are the arrivals to balance
-against. The clock tree is that of run `pass-4`, but the patch ECO routed
-every clock net again, so every arrival was measured anew. The first four
-rows come from the sign-off's clocks check and the rest from the clock check.
-The shift mode gives the same arrivals as the functional mode in both checks.
+against. Run `pass-7` built its clock tree again on its own floorplan, by the
+same queries as run `pass-4`, and the patch ECO routed every clock net again,
+so every arrival was measured anew. The first four rows come from the
+sign-off's clocks check and the rest from the clock check. The shift mode
+gives the same arrivals as the functional mode in both checks.
 
-.. list-table:: Clock arrival from the clock pin, run pass-6, release 1.3, extracted
+.. list-table:: Clock arrival from the clock pin, run pass-7, release 1.4, extracted
    :header-rows: 1
 
    * - Figure
@@ -676,45 +707,45 @@ The shift mode gives the same arrivals as the functional mode in both checks.
      - TT
      - FF
    * - Mean register arrival of `core_clk`, the reference of the port budgets
-     - 269.2 ps
-     - 218.0 ps
-     - 192.0 ps
+     - 263.5 ps
+     - 212.3 ps
+     - 186.0 ps
    * - Port registers farthest from that mean (limit 45.45 ps)
-     - 30.5 ps, 0 of 442 over
-     - 29.6 ps, 0 of 442 over
-     - 30.2 ps, 0 of 442 over
+     - 28.9 ps, 0 of 442 over
+     - 29.1 ps, 0 of 442 over
+     - 29.9 ps, 0 of 442 over
    * - Mean register arrival of `apb_clk`
-     - 89.6 ps
-     - 69.3 ps
-     - 58.5 ps
+     - 89.1 ps
+     - 68.8 ps
+     - 58.1 ps
    * - APB port registers farthest from that mean (limit 500 ps)
-     - 2.8 ps, 0 of 88 over
-     - 2.2 ps, 0 of 88 over
-     - 1.9 ps, 0 of 88 over
+     - 3.8 ps, 0 of 88 over
+     - 2.9 ps, 0 of 88 over
+     - 2.4 ps, 0 of 88 over
    * - Core flop arrival, late, earliest to latest
-     - 246.2 to 325.0 ps
+     - 250.0 to 323.9 ps
      - not run
-     - 166.0 to 238.4 ps
+     - 167.0 to 238.4 ps
    * - Mean core flop arrival, late
-     - 291.7 ps
+     - 285.7 ps
      - not run
-     - 207.6 ps
+     - 201.2 ps
    * - Skew among the core flops, late
-     - 78.8 ps
+     - 73.9 ps
      - not run
-     - 72.4 ps
+     - 71.4 ps
    * - Insertion delay, latest core clock pin (limit 350 ps)
-     - 325.0 ps
+     - 323.9 ps
      - not run
      - 238.4 ps
    * - Macro clock pins, late (estimates)
-     - 247.2 to 266.0 ps, 25.7 to 44.5 ps ahead of the mean flop
+     - 239.6 to 269.8 ps, 15.8 to 46.1 ps ahead of the mean flop
      - not run
-     - 176.0 to 188.5 ps, 19.0 to 31.6 ps ahead of the mean flop
+     - 166.1 to 179.3 ps, 21.9 to 35.1 ps ahead of the mean flop
    * - Worst register or macro clock pin slew (limit 60 ps)
-     - 46.3 ps
-     - 37.5 ps, 0 of 19,105 pins over
-     - 35.0 ps
+     - 48.8 ps
+     - 42.5 ps, 0 of 19,105 pins over
+     - 40.4 ps
 
 The macro arrivals are estimates, because the macro's clock pin load comes
 from its typical-only Liberty at every corner. The clock check was not run
@@ -799,37 +830,42 @@ chain still drives its `scan_out`. These ports are therefore budgeted at
 364 ps like the lookup ports, so that those paths stay timed against a real
 driver and load.
 
-.. list-table:: Port slack, run pass-6, release 1.3, extracted
+.. list-table:: Port slack, run pass-7, release 1.4, extracted
    :header-rows: 1
 
    * - Check
      - Worst slack
      - Where
    * - Input setup, functional, SS
-     - 36.7 ps
-     - from `rsp_ready` into a clock gate enable of the front end's response
-       ring (`u_front/u_responses`)
-   * - Output setup, functional, SS
-     - 149.2 ps
-     - `scan_out[5]`, from a row register of bank 5
-   * - Output hold, functional, FF
-     - 30.9 ps
-     - `evt_ready`
-   * - Setup, functional, TT, worst path of the block
-     - 133.5 ps
+     - 43.9 ps
      - from `binv_ready` into the move unit's back-invalidation output
        register (`u_move/u_binv`)
-   * - Input hold, shift, FF
-     - 7.2 ps
-     - from `pstrb[0]` into the APB completer's request register
-       (`u_regs/u_completer`)
+   * - Output setup, functional, SS
+     - 146.4 ps
+     - `scan_out[5]`, from the last flop of chain 5, a queue slot register
+       of bank 5
+   * - Output hold, functional, FF
+     - 35.4 ps
+     - `rsp_error`
+   * - Setup, functional, TT, worst path of the block
+     - 142.0 ps
+     - from `binv_ready` into the move unit's back-invalidation output
+       register (`u_move/u_binv`)
+   * - Input hold, functional and shift, FF
+     - 0.4 ps
+     - from `scan_in[2]` into the first flop of chain 2, a tag register of
+       walk context 1 (`gen_walk[1].u_walk`)
    * - Hold of the resets, shift, FF
-     - 11.1 ps on `presetn`, 19.7 ps on `rst_n`
+     - 12.9 ps on `presetn`, 3.1 ps on `rst_n`
      - into the first stage of each reset synchronizer
 
-The hold miss of release 1.0 on `rst_n` in the shift mode stays closed,
-because the ECO stage repairs hold on both resets as the shift mode times
-them.
+The 0.4 ps of hold slack on `scan_in[2]` in run `pass-7` assumes an outside
+path of no delay, as the SDC's minimum input delay of 0 states. Drive that
+port from a register clocked no earlier than the mean arrival of `core_clk`,
+or add delay on your side of the pin. The hold miss of release 1.0 on
+`rst_n` in the shift mode stays closed, because the ECO stage repairs hold on
+both resets as the shift mode times them, but run `pass-7` leaves only 3.1 ps
+on it.
 
 Power
 -----
@@ -841,7 +877,7 @@ core. The block's IR figures assume a supply at every strap, so your grid
 must land on every strap from M8 through V7. The block has no shape above M7,
 so V7 and M8 over the block are free for your grid.
 
-.. list-table:: Power grid inside the block, run pass-3, kept in run pass-6, release 1.3
+.. list-table:: Power grid inside the block, run pass-7, release 1.4
    :header-rows: 1
 
    * - Layer
@@ -869,11 +905,21 @@ so V7 and M8 over the block are free for your grid.
      - 0.544 um
      - 10.8 um
 
-The M7 straps have the same width and pitch as in run `pass-2`. The wider
-core of runs `pass-3` to `pass-6` holds one more strap of each net, and the
-straps are longer by the taller core. Over the logic the M5 straps are twice
-as dense as in run `pass-2`, so that no rail runs far from a via stack to M5
-(Power grid section of the specification).
+The grid settings are those of runs `pass-3` to `pass-6`, and run `pass-7`
+built the grid again on its own floorplan. The M7 straps have the same width
+and pitch as in run `pass-2`. The wider core of runs `pass-3` to `pass-7`
+holds one more strap of each net, and the straps are longer by the taller
+core. Over the logic the M5 straps are twice as dense as in run `pass-2`, so
+that no rail runs far from a via stack to M5 (Power grid section of the
+specification).
+
+In run `pass-7` the power grid stage left out the via stacks from M2 to M5 at
+14 points of the southmost `VSS` rail (y = 0.275 um), between x = 3.1 and
+62.5 um, which is the stretch of the south edge that holds the APB and scan
+pins on M5 (warning PDN-0195). Runs `pass-3` to `pass-6`, whose core started
+2.16 um from that edge, had no such warning. The rail is still joined to M5
+at its other via stacks. The sign-off's grid check of run `pass-7` found no
+supply pin or shape cut off, and the IR figures below come from this grid.
 
 The specification limits static IR drop to 2.5% on each rail. In the chip,
 the drop of your grid down to the block's M7 pins and the drop inside the
@@ -882,7 +928,7 @@ IR analysis, 2.5% is 17.5 mV. The block's figures below are static drops with
 ideal supplies at every pin strap of each net, on the power of the testbench
 workload.
 
-.. list-table:: Power and IR drop, run pass-6, release 1.3 (estimates)
+.. list-table:: Power and IR drop, run pass-7, release 1.4 (estimates)
    :header-rows: 1
 
    * - Figure
@@ -895,15 +941,15 @@ workload.
    * - Supply current on each of `VDD` and `VSS`
      - 113 mA (79.3 mW at 0.7 V)
    * - Static drop inside the block, `VDD`
-     - 0.29% (2.01 mV), at a tap cluster buffer of the gap tap
-       (`clock_gap_3`), (211.9, 113.1) um
+     - 0.31% (2.18 mV), at the east node buffer of the core clock trunk
+       (`clock_trunk_east`), (222.8, 110.7) um
    * - Static drop inside the block, `VSS`
-     - 0.30% (2.09 mV), at a tap cluster buffer of the gap tap
-       (`clock_gap_0`), (227.8, 97.2) um
+     - 0.27% (1.92 mV), at the clock buffer of bank 0
+       (`bank_clock_buffer_0`), (152.8, 86.1) um
    * - Left for your grid, `VDD`
-     - 2.21% (15.5 mV)
+     - 2.19% (15.3 mV)
    * - Left for your grid, `VSS`
-     - 2.20% (15.4 mV)
+     - 2.23% (15.6 mV)
 
 These figures are estimates. The macros' share rests on their typical-only
 Liberty and on the assumed 4 mW a macro, and the activity comes from a
@@ -926,19 +972,22 @@ the default width and spacing, as every other clock net does on every layer.
 Nothing lies above M7 in the routed database or the GDS.
 
 The abstract obstructs M1 to M7 and the Vt layers over the block, so you can
-route across the block on M8 and above only. In the abstract of run `pass-6`
-the obstruction runs from (0, 0) to (331.398, 221.693) um, and the
-core-to-die margins along the east and north edges lie outside it and hold no
-shape of the block. The obstruction also covers the signal pins on M4 and M5,
-so your router must give a pin priority over an obstruction of the same
-macro, or it may find the pins blocked. Reach the west pins on M4 and the
-south pins on M5 from outside the die edge.
+route across the block on M8 and above only. In the abstract of run `pass-7`
+the obstruction runs from (0, 0) to (329.346, 219.803) um, so a strip
+0.108 um wide along the east edge and 0.247 um wide along the north edge lies
+outside it and holds no shape of the block. The obstruction also covers the
+signal pins on M4 and M5, so your router must give a pin priority over an
+obstruction of the same macro, or it may find the pins blocked. Reach the
+west pins on M4 and the south pins on M5 from outside the die edge.
 
 The macro halos lie inside the block and hold no rows and no cells. The block
 sets no halo around its own outline, and the margin between core and die
-edge is inside the outline.
+edge is inside the outline. Since release 1.4 that margin is only 0.108 um at
+the west and east edges and 0.27 um at the south and north edges, so the
+spacing between the block's rows and a neighbouring block must come from
+your floorplan.
 
-.. list-table:: Routed wire length by layer, run pass-6, release 1.3
+.. list-table:: Routed wire length by layer, run pass-7, release 1.4
    :header-rows: 1
 
    * - Layer
@@ -951,21 +1000,21 @@ edge is inside the outline.
      - M7
    * - Wire (um)
      - 0
-     - 223,287
-     - 396,143
-     - 257,266
-     - 128,957
-     - 75,353
-     - 2,164
+     - 225,549
+     - 400,138
+     - 259,000
+     - 130,298
+     - 74,117
+     - 3,255
 
 The wires are those of the patch ECO, which destroyed every signal and clock
 wire and routed each net again from its global route. Fill adds no wire. The
-sign-off's routing check found no open in 111,818 signal nets and no short or
+sign-off's routing check found no open in 111,787 signal nets and no short or
 rule violation. It holds the trunk nets to the default spacing and not to
 their own rule, so their double spacing rests on the detailed router, which
-reported no violation. In the final DEF of run `pass-6` the 13 trunk nets
-still carry the rule `clock_trunk`, whose width there is 96 nm on M6 and M7,
-and all 71 of their wire segments on those two layers lie on M6.
+reported no violation. In the final DEF of run `pass-7` the 13 trunk nets
+carry the rule `clock_trunk`, whose width there is 96 nm on M6 and M7, and
+all 67 of their wire segments on those two layers lie on M6.
 
 Scan
 ----
@@ -979,11 +1028,12 @@ even length returns it unchanged. The chain lengths come from the layout,
 because the chains are cut again along the leaf nets of the clock tree, so
 you must take the inversion of each chain from the table of the run that you
 integrate. The buffers that the reorder stage puts on long shift steps do not
-invert. Runs `pass-2` to `pass-6` gave the same chain lengths, and in run
-`pass-6` the scan shift simulation of the final netlist passed on all nine
+invert. Runs `pass-2` to `pass-7` gave the same chain lengths, though run
+`pass-7` stitched and reordered its chains anew on its own placement. In run
+`pass-7` the scan shift simulation of the final netlist passed on all nine
 chains, which checks each chain's inversion.
 
-.. list-table:: Chains, runs pass-2 to pass-6
+.. list-table:: Chains, runs pass-2 to pass-7
    :header-rows: 1
 
    * - Chain
@@ -1123,145 +1173,149 @@ obstructions and fill, and the pins and obstructions of every master in use.
 On a GDS, run in Python with the KLayout module, it counts the shapes on the
 kit's GDS layers of V7, M8, V8, M9 and V9 (75, 80, 85, 90 and 95), which it
 reads from the kit's nine-metal KLayout technology. `make check-stack` runs it
-on the routed and final databases and on the GDS, and in run `pass-6` it
+on the routed and final databases and on the GDS, and in run `pass-7` it
 passed on all three. `make check-faults` shows that it fails on a GDS with an
-M8 shape and on a database with M8 wires and V7 vias. After the release run
-it did so on the final database of run `pass-6`.
+M8 shape and on a database with M8 wires and V7 vias. It last did so on the
+final database of run `pass-6`, after that run's sign-off, and was not run on
+run `pass-7`.
 
 Open items
 ----------
 
-The sign-off of run `pass-6` ended in SIGNOFF OPEN. 28 checks passed, and
-only the goals check is open, on the die area, which is on the project's list
-of open items. The project's own checks (scan shift, four-state, insertion
-delay, floorplan, stack and view) each ended in its pass line. The block is
-therefore not signed off. Setup at SS has 5.6 ps of slack, on `c_parity` of
-bank 3, after the patch stage swapped two cells to a faster Vt (0.4 ps after
-the route), and hold at FF has 3.3 ps, into the eviction engine (`u_evict`).
-The DRC deck found no judged marker. The worst signal slew is 0.2958 ns at SS
-and 0.3085 ns at FF, against 0.32 ns.
+The sign-off of run `pass-7` ended in SIGNOFF PASS. 28 checks passed, the
+goals check among them, and the lock, frozen, antenna, levels, faults and
+record checks did not apply. The die of 72,496 um2 now meets the 72,500 um2
+goal, which releases 1.0 to 1.3 missed at 74,660 um2. The project's own
+checks (scan shift, four-state, insertion delay, floorplan, stack and view)
+each ended in its pass line. Setup at SS has 6.5 ps of slack, on `c_parity`
+of bank 1, the endpoint that the patch stage's new buffer mended. Hold at FF
+has 0.4 ps, on the input path from `scan_in[2]` described under Port budgets,
+and 3.8 ps inside the block, on a scan path between the walk contexts. The DRC deck found no judged marker. The worst
+signal slew is 0.3103 ns at SS and 0.3027 ns at FF, against 0.32 ns.
 
-.. list-table:: Open items, run pass-6, release 1.3
+.. list-table:: Open items, run pass-7, release 1.4
    :header-rows: 1
 
    * - Item
      - Figure
      - What it means for you
-   * - Die area
-     - 74,660 um2 against the goal of 72,500 um2, because the cells with
-       their scan flops take 15,261 um2 and not the 14,100 um2 that the goal
-       allowed for
-     - reserve the larger outline in your floorplan
    * - Walk time
      - a mean walk of 28.12 cycles in the testbench workload against
-       24 cycles
+       24 cycles (finding R12 of the plan review)
      - none at the ports, and the sustained allocation rate of 0.984 of rated
        still meets its goal of 0.97
 
-The walk time is not judged by a sign-off check. It stands on the project's
-list of open items with the testbench figure above. The DRC deck also found
-98,538 markers in 16 rules that the kit's stock blocks break as well. The
-sign-off does not judge them, but your chip DRC will report them unless it
-waives the same rules. The deck judged 157 of the die's 782 windows, so a
-marker outside those windows would not have been found (see What was run).
+The walk time is not judged by a sign-off check, so it does not stop the
+SIGNOFF PASS. It stands on the project's list of open items with the
+testbench figure above. The DRC deck also found 98,686 markers in 16 rules
+that the kit's stock blocks break as well. The sign-off does not judge them,
+but your chip DRC will report them unless it waives the same rules. The deck
+judged 152 of the die's 759 windows, so a marker outside those windows would
+not have been found (see What was run).
 
-Release 1.2 could hold up to ten markers of the rules M6.W.3 and M7.W.3,
-which forbid an edge across a shape narrower than 641 nm whose length is an
-even multiple of the 32 nm minimum width. Its trunk was routed at 64 nm on
-M6 and M7, so a trunk segment shorter than 641 nm ended in such an edge at
-both ends. A second draw of DRC windows on the release 1.2 layout
-(`signoff run --only drc --seed 7`) found two of them, at (278.67, 160.72)
-and (279.02, 160.72) um. This is fixed in release 1.3. The patch stage now
-routes the trunk at 96 nm, three times the minimum width, so the edge across
-a trunk wire is an odd multiple of the minimum whatever the segment's
-length. In the final DEF of run `pass-6` the trunk segment at (278.70 to
-278.99, 160.72) um is 96 nm wide. The release run's default draw of windows
-found no judged marker, and after the release run the draw with seed 7 on
-the same GDS passed as well. Note that neither 64 nor 96 nm is one of the widths that the
-technology LEF lists for M6 and M7 in its LEF58_WIDTHTABLE property (32, 160,
-288, 416 and 544 nm). The kit's rule deck and the detailed router accept the
-96 nm trunk, but a chip DRC that enforces that table would report the 13
-trunk nets.
+Up to release 1.2 the trunk was routed at 64 nm on M6 and M7, twice the
+minimum width, and a trunk segment shorter than 641 nm then ended at both
+ends in an edge that the rules M6.W.3 and M7.W.3 forbid (an edge across a
+shape narrower than 641 nm whose length is an even multiple of the 32 nm
+minimum width). A second draw of DRC windows on the release 1.2 layout
+(`signoff run --only drc --seed 7`) found two such markers. Since release 1.3
+the patch stage routes the trunk at 96 nm, three times the minimum width, so
+the edge across a trunk wire is an odd multiple of the minimum whatever the
+segment's length. The final DEF of run `pass-7` holds four trunk segments on
+M6 shorter than 641 nm (144 to 240 nm long), and all four carry the 96 nm
+rule. The default draw of windows in the sign-off of run `pass-7` found no
+judged marker. The draw with seed 7, which passed on the GDS of release 1.3,
+was not run on the GDS of run `pass-7`.
+
+Note that neither 64 nor 96 nm is one of the widths that the technology LEF
+lists for M6 and M7 in its LEF58_WIDTHTABLE property (32, 160, 288, 416 and
+544 nm). The kit's rule deck and the detailed router accept the 96 nm trunk,
+but a chip DRC that enforces that table would report the 13 trunk nets.
 
 What was run
 ------------
 
 Each layout figure in this guide was read from the tool's own output as
-listed here, in the run that its table names. Every figure of run `pass-6`
+listed here, in the run that its table names. Every figure of run `pass-7`
 comes from its release build, whose sign-off was run with
-`make signoff SIGNOFF_ARGS=--record` on commit `21803c5` and the committed
-views. The figures of run `pass-3` that remain are those of the floorplan
-and grid, which runs `pass-4` to `pass-6` kept, and the clock tree
-structure is that of run `pass-4`. The budgets, modes and reset times are
-those of the SDC files and the specification.
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit `acf6396`
+and the committed views. The stages from the floorplan to routing were run
+as run `trial-5`, and each stage's input stamp was found to match the
+committed files before the ECO stages ran. Run `pass-7` made every stage from
+the floorplan on anew, so no layout figure of an earlier run remains except
+where a sentence compares with one. The budgets, modes and reset times are those of the SDC
+files and the specification.
 
 .. list-table::
    :header-rows: 1
 
    * - Figures
      - Made by
-   * - Outline, utilization, front-end band (`pass-3`, kept in `pass-4` to
-       `pass-6`)
-     - the floorplan stage's log, and in run `pass-6` the floorplan check and
-       the sign-off's die area
-   * - Pin map and supply pins (`pass-6`)
-     - `scripts/pin_map.py` on the final DEF of run `pass-6`, which gave the
-       same tables as the final DEF of run `pass-5` and the power grid
-       stage's DEF of run `pass-3`. In run `pass-3` the 303 signal pins
-       equalled those of the floorplan database pin for pin, and the signal
-       pins and supply straps equalled those of the release 1.0 abstract. The
-       abstract of run `pass-6` is byte for byte that abstract.
-   * - Power grid (`pass-3`, kept in `pass-4` to `pass-6`)
-     - the settings of the power grid stage (`flow/pdn.tcl`)
-   * - Clock tree structure and clock routing layers (`pass-4`, kept in
-       `pass-6`)
+   * - Outline, utilization, front-end band, macro halo (`pass-7`)
+     - the floorplan stage's log and `flow/floorplan.tcl`, the floorplan
+       check, and the sign-off's die area
+   * - Die of releases 1.0 to 1.3 (`pass-3` to `pass-6`)
+     - the sign-off's die area in run `pass-6`
+   * - Pin map and supply pins (`pass-7`)
+     - `scripts/pin_map.py` on the final DEF of run `pass-7`, and the same
+       script's tables of run `pass-6` for the distances that the pins and
+       straps moved. The view check compared the 303 signal pins and the
+       supply straps of the abstract of run `pass-7` with its final database.
+       Whether the pins of the final database equal those of the floorplan
+       database of run `pass-7` pin for pin was not checked.
+   * - Power grid (`pass-7`)
+     - the settings of the power grid stage (`flow/pdn.tcl`), and that
+       stage's log for the via stacks left out on the southmost `VSS` rail
+   * - Clock tree structure and clock routing layers (`pass-7`)
      - the settings of `flow/cts.tcl` and `flow/route.tcl`, the logs of the
        clock tree and route stages, and the floorplan check's count of clock
-       gates, which in run `pass-6` is again 430
-   * - Trunk rule and trunk segments (`pass-6`)
+       gates (432)
+   * - Trunk rule and trunk segments (`pass-7`)
      - the settings of `flow/eco_patch.tcl`, and the non-default rules and
-       the 13 trunk nets in the final DEF of run `pass-6`
-   * - Patch ECO (`pass-6`)
+       the 13 trunk nets in the final DEF of run `pass-7`
+   * - Patch ECO (`pass-7`)
      - the log and the change summary of the patch stage
        (`flow/eco_patch.tcl`)
-   * - Committed views against the build's views and the release 1.0 to 1.2
-       abstracts (`pass-6`)
-     - a byte comparison of the files (`cmp`), the repository's history of
-       the abstract, which has not changed since release 1.0, and the
-       sign-off's check of the committed views against the build
-   * - Timing model figures and their comparison with the block (`pass-6`)
+   * - Committed views against the build's views (`pass-7`)
+     - a byte comparison of the files (`cmp`), and the sign-off's rebuilt
+       check of the committed views against the build
+   * - Timing model figures and their comparison with the block (`pass-7`)
      - the Liberty of `make views` and `make check-views`
        (`flow/views.tcl`, `scripts/check_views.py`) on the final database
+   * - Change of the timing models since release 1.3
+     - an arc-by-arc comparison of the Liberty files of runs `pass-6` and
+       `pass-7` at the first index of each table
    * - Mean register arrivals, port register skew, clock pin slew at TT
-       (`pass-6`)
+       (`pass-7`)
      - the sign-off's clocks check, at SS, TT and FF
    * - Flop and macro arrivals, insertion delay, clock pin slew at SS and FF
-       (`pass-6`)
+       (`pass-7`)
      - `make check-clock` (`scripts/check_clock.tcl`) in both modes at SS
        and FF, on the extracted parasitics
-   * - Port slack, setup and hold (`pass-6`)
+   * - Port slack, setup and hold (`pass-7`)
      - the sign-off's slack check in both modes at SS, TT and FF, and its
        table of endpoint slacks for the input paths
-   * - Signal slew (`pass-6`)
+   * - Signal slew (`pass-7`)
      - the sign-off's electrical check
-   * - Power, current, IR drop (`pass-6`)
+   * - Power, current, IR drop (`pass-7`)
      - the sign-off's power and IR checks on the activity of the testbench
        run `test=workload`, with the current as the power divided by 0.7 V
-   * - Wire length by layer, routing (`pass-6`)
+   * - Wire length by layer, routing (`pass-7`)
      - the sign-off's routing check
-   * - DRC (`pass-6`)
+   * - DRC (`pass-7`)
      - the sign-off's DRC check, on its default draw of windows
-   * - M6.W.3 markers of release 1.2, trial `trunk-96` and release 1.3
-     - `signoff run --only drc --seed 7` on the GDS of release 1.2 and on
-       that of the trial, after the release 1.2 run, and on the GDS of
-       release 1.3 after its release run
-   * - Walk time and allocation rate (`pass-6`)
-     - the sign-off's testbench figures and goals check
-   * - Chain lengths (`pass-2` to `pass-6`)
+   * - M6.W.3 markers of release 1.2 and release 1.3
+     - `signoff run --only drc --seed 7` on the GDS of release 1.2, after
+       the release 1.2 run, and on the GDS of release 1.3 after its release
+       run
+   * - Walk time and allocation rate (`pass-7`)
+     - the sign-off's testbench figures and goals check, and the project's
+       list of open items (`signoff/pending`)
+   * - Chain lengths (`pass-2` to `pass-7`)
      - the chain report of the reorder stage and the scan shift simulation
        (`scripts/scan_sim.sh`) of the final netlist, which passed on all
        nine chains and checks each chain's inversion
-   * - Stack (`pass-6`)
+   * - Stack (`pass-7`)
      - `scripts/check_stack.py` through `make check-stack`
    * - Seven-metal platform
      - the output lines of `flow/make_platform.py`
@@ -1271,17 +1325,21 @@ The following were not run or were run in part:
 * A timing model at TT and a timing model of the shift mode.
 * The clock check at TT. The sign-off's clocks check gives the mean arrivals
   and the clock pin slew at TT.
-* `make check-views-faults` and `make check-faults` within the release run.
-  Both ran on its final database and views after it.
+* `make check-views-faults` and `make check-faults` on run `pass-7`. Both
+  last ran on the final database and views of run `pass-6`.
+* `signoff run --only drc --seed 7` on the GDS of run `pass-7`.
 * A dynamic IR drop analysis. The IR figures are static, with ideal supplies
   at the block's pins.
 * A top-level timing run that reads a model through a wrapper netlist.
-* The DRC deck ran on 157 of the die's 782 windows, with the macros as black
+* The DRC deck ran on 152 of the die's 759 windows, with the macros as black
   boxes. The kit has no LVS deck, so LVS traced the GDS metal to the cells'
   pins without extracting devices. The kit has no antenna rules.
 * The sign-off's routing check held the trunk nets to the default spacing
   and not to their own rule.
 * The equivalence and RTL checks compared the design with `scan_en` and
   `test_mode` at 0 only, and did not compare the scan outputs. In the RTL
-  check, 229 of 59,167 compare points rest on 20,000 random cycles and not
+  check, 224 of 59,167 compare points rest on 20,000 random cycles and not
   on a proof.
+* The sign-off's lock check did not apply in the checkout of run `pass-7`,
+  which had no locked limits beside it to compare with. `signoff run --only
+  lock` on the project's own checkout, with the same limits file, passed.

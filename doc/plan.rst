@@ -687,33 +687,34 @@ three times the minimum width has a third of that resistance. The latest flop (3
 leaves room for the 5% early-late spread on the common trunk (about 10 ps) and
 for routing detours on the local nets.
 
-On the final layout of run `pass-6`, with extracted parasitics, the clock
-check reads the following in both modes. The patch ECO of that run routed
-every clock net again from its guide with the trunk at 96 nm, so these figures
-differ slightly from those of run `pass-5` (329.6 ps at SS). The latest flop
-is `binv_line[22]` of walk context 0 at SS, 25.0 ps inside the limit.
+On the final layout of run `pass-7`, with extracted parasitics, the clock
+check reads the following in both modes. That run built the tree again on
+the floorplan with the smaller core-to-die margin, by the same queries, and
+its patch ECO routed every clock net again with the trunk at 96 nm. The
+latest flop is `fifo_row[28]` of bank 4 at SS, 26.1 ps inside the limit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run pass-6, extracted
+   * - Figure, run pass-7, extracted
      - SS
      - FF
    * - Flop arrival
-     - 246.2 to 325.0 ps, mean 291.7 ps
-     - 166.0 to 238.4 ps, mean 207.6 ps
+     - 250.0 to 323.9 ps, mean 285.7 ps
+     - 167.0 to 238.4 ps, mean 201.2 ps
    * - Skew among flops
-     - 78.8 ps
-     - 72.4 ps
+     - 73.9 ps
+     - 71.4 ps
    * - Macro clock pins ahead of the mean flop
-     - 25.7 to 44.5 ps
-     - 19.0 to 31.6 ps
+     - 15.8 to 46.1 ps
+     - 21.9 to 35.1 ps
    * - Worst register clock pin slew
-     - 46.3 ps
-     - 35.0 ps
-   * - Worst slew in the tree (a clock gate's clock pin)
-     - 99.6 ps
-     - 92.8 ps
+     - 48.8 ps
+     - 40.4 ps
+   * - Worst slew in the tree (a clock gate's clock pin at SS, a front-end
+       cluster buffer's input at FF)
+     - 97.6 ps
+     - 95.2 ps
 
 The APB clock has a tree of the same form below one tap. A root buffer at the
 `pclk` port on the south edge drives the register block's clock gates and

@@ -126,6 +126,17 @@ below the table explain the runs that decided something.
      - 0 (router and deck)
      - 109,615
      - 16,346
+   * - `pass-7`
+     - as pass-6 on the trial-5 floorplan (0.108 and 0.27 um margin); the
+       patch stage splits the slowest wire of each failing path
+     - sign-off, release 1.4 (SIGNOFF PASS)
+     - +6.5
+     - 0
+     - +0.4 (input path from `scan_in[2]`)
+     - 0
+     - 0 (router and deck)
+     - 109,584
+     - 16,342
    * - `trial-5`
      - frozen RTL; pass-3 core with a 0.108 and 0.27 um core-to-die margin
      - detailed route, before the ECO stages
@@ -169,3 +180,6 @@ Records
 * `pass-6.rst`: the trunk at three times the minimum width against the M6.W.3
   markers of a second DRC draw, the setup margin of the patch stage, and the
   sign-off of release 1.3.
+* `pass-7.rst`: the small-margin floorplan of trial 5 through the ECO stages, the
+  patch stage's query for the slowest wire of a failing path, and the
+  sign-off of release 1.4.

@@ -9,54 +9,55 @@ sends back-invalidations for the victims. It is built in ASAP7 on a
 seven-metal stack (M1 to M7) for 1.1 GHz, with OpenROAD-flow-scripts through
 synthesis and the project's own Tcl stages after it.
 
-![Routed slice of run pass-6: front-end band in the west, four way columns of two banks each in the east, M7 supply straps and the clock tree](doc/images/sf_slice_routed.png)
+![Routed slice of run pass-7: front-end band in the west, four way columns of two banks each in the east, M7 supply straps and the clock tree](doc/images/sf_slice_routed.png)
 
-This is release 1.3 of the slice, from one `make signoff` run (run `pass-6`)
-on a clean checkout of commit `21803c5` (no change and no untracked file in
-the working tree). Releases 1.0 (run `pass-3`), 1.1 (run `pass-4`) and 1.2
-(run `pass-5`, commit `ce19ceb`) are superseded. `make views` had rebuilt the
-patch ECO and every stage after it from the same flow files, so the run found
-every stage up to date (`runs/pass-6.rst`). The design is **not signed off**:
-the sign-off command ended in SIGNOFF OPEN with 28 checks passed and one open,
-the die-area goal, which stands in `signoff/pending` with its cause, as does
-the walk time below. Every project check passed. The picture is the final
-database of that run (`make picture-routed`); `doc/images/sf_slice_clock.png`
-shows its clock tree by level (`make picture-clock`).
+This is release 1.4 of the slice, from one `make signoff` run (run `pass-7`)
+on a clean checkout of commit `acf6396` (no change and no untracked file in
+the working tree). The run found every stage up to date, since `make views`
+had built them from the same files (`runs/pass-7.rst`). The sign-off command
+ended in **SIGNOFF PASS** with 28 checks passed, and every project check
+passed, so the block is signed off at every target that the sign-off and
+the project's checks judge. The walk time of review finding R12 stays a
+listed miss in `signoff/pending` (see below). Releases 1.0 (run `pass-3`),
+1.1 (run `pass-4`), 1.2 (run `pass-5`) and 1.3 (run `pass-6`) are
+superseded. The picture is the final database of that run (`make
+picture-routed`), and `doc/images/sf_slice_clock.png` shows its clock tree
+by level (`make picture-clock`).
 
 ## Targets and results
 
-Every figure below is from run `pass-6` (release 1.3) unless its row names
+Every figure below is from run `pass-7` (release 1.4) unless its row names
 another run. Timing is extracted, with 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.909 ns, setup slack >= 0 | met, +5.6 ps (bank 3's write-queue slot select into its SEC-DED parity) | `pass-6` |
-| Hold at FF | met | met in both modes (+3.3 ps at FF) | `pass-6` |
-| APB clock and scan shift | 100 MHz | met; `pclk` has its own tree (root buffer at the port) | `pass-6` |
-| Clock uncertainty | 27 ps setup, 10 ps hold | in the SDC, held by `signoff` | `pass-6` |
-| Port budgets | 364 ps, 455 ps on back-invalidation, 4 ns on APB | in the SDC; port register skew 30.5 ps at SS (limit 45.45 ps) | `pass-6` |
-| Core insertion delay | at most 350 ps | 325.0 ps at SS (mean 291.7 ps, skew 78.8 ps) and 238.4 ps at FF, both modes | `pass-6` |
-| Clock pin slew | at most 60 ps | 37.5 ps at TT, 46.3 ps at SS | `pass-6` |
-| Data slew | at most 0.32 ns | met, 0.3085 ns at worst (FF) | `pass-6` |
-| SLVT share | at most 32% of cells | 16.6% (18,197 of 109,615 cells) | `pass-6` |
-| Modes | functional and scan shift, full scan, clock gating | 19,105 scan flops in 9 chains, 430 clock gates with `scan_en` as test enable; the shift simulation passes on every chain | `pass-6` |
-| Outline and starting utilization | about 3:2, 52% | 329.24 x 219.51 um core (1.500), 52.03% with the scan flops; die 74,660 um2 against the 72,500 um2 goal | `pass-3` floorplan, checked in `pass-6` |
-| Pin sides | data west, APB and scan south | met | `pass-6` |
-| Static IR drop | at most 2.5% a rail | VDD 0.29%, VSS 0.30% at 79.3 mW over the M7 pins | `pass-6` |
-| Stack | nothing above M7 | met in the routed database and the GDS | `pass-6` |
-| DRC and LVS | no class of error beyond a stock block's | met; the deck judged 157 of the die's 782 windows | `pass-6` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.909 ns, setup slack >= 0 | met, +6.5 ps (bank 1's write-queue slot select through way 0's write buffer into its SEC-DED parity) | `pass-7` |
+| Hold at FF | met | met in both modes, +0.4 ps at FF on the input path from `scan_in[2]`, +3.8 ps inside the block | `pass-7` |
+| APB clock and scan shift | 100 MHz | met; `pclk` has its own tree (root buffer at the port) | `pass-7` |
+| Clock uncertainty | 27 ps setup, 10 ps hold | in the SDC, held by `signoff` | `pass-7` |
+| Port budgets | 364 ps, 455 ps on back-invalidation, 4 ns on APB | in the SDC; port register skew 28.9 ps at SS (limit 45.45 ps) | `pass-7` |
+| Core insertion delay | at most 350 ps | 323.9 ps at SS (mean 285.7 ps, skew 73.9 ps) and 238.4 ps at FF, both modes | `pass-7` |
+| Clock pin slew | at most 60 ps | 42.5 ps at TT, 48.8 ps at SS | `pass-7` |
+| Data slew | at most 0.32 ns | met, 0.3103 ns at worst (SS) | `pass-7` |
+| SLVT share | at most 32% of cells | 16.6% (18,224 of 109,584 cells) | `pass-7` |
+| Modes | functional and scan shift, full scan, clock gating | 19,105 scan flops in 9 chains, 432 clock gates with `scan_en` as test enable; the shift simulation passes on every chain | `pass-7` |
+| Outline and starting utilization | about 3:2, 52% | 329.24 x 219.51 um core (1.500), 52.03% with the scan flops; die 329.454 x 220.05 um (72,496 um2) against the 72,500 um2 goal | `pass-7` |
+| Pin sides | data west, APB and scan south | met | `pass-7` |
+| Static IR drop | at most 2.5% a rail | VDD 0.31%, VSS 0.27% at 79.3 mW over the M7 pins | `pass-7` |
+| Stack | nothing above M7 | met in the routed database and the GDS | `pass-7` |
+| DRC and LVS | no class of error beyond a stock block's | met; the deck judged 152 of the die's 759 windows | `pass-7` |
 | Lookup latency, idle slice | at most 8 cycles | 8 | testbench `test=workload` on the RTL |
 | Lookups per cycle | at least 0.97 | 0.9752 | testbench `test=workload` on the RTL, W = 2 |
 | Allocations per cycle | at least 0.97 of W/32 | 0.0615, 0.984 of 2/32 | testbench `test=workload` on the RTL, W = 2 |
 
 The statement of work plans about 50,000 placed cells. The full RTL
 synthesizes to 104,208 cells at two walk contexts, the fewest allowed, and
-the final layout holds 109,615 standard cells without taps and fill (the Vt
+the final layout holds 109,584 standard cells without taps and fill (the Vt
 count of the floorplan check), because each bank
 path alone is about 5,850 cells; the Size and walk contexts section of
 `doc/plan.rst` derives the corrected planned size by unit. The runs table is
 in `runs/README.rst`, with a record of each run that decided something
-(`runs/pass-6.rst` for this release).
+(`runs/pass-7.rst` for this release).
 
 ## What is closed and what is open
 
@@ -69,35 +70,34 @@ to a run in `doc/plan.rst`; mutants and coverage pass), the four-state reset
 simulation, the constraints by mode, the seven-metal platform script, and the
 flow from synthesis to GDS with scan insertion, the project's own core and APB
 clock trees, chain reordering, routing, the routed ECO, its Vt swaps and the patch ECO, fill and the
-hand-off views with their check. In the release run's sign-off, lock, the rebuilt views, size, structure, design, bench, equivalence, coverage, mutants, gate-level simulation, the RTL match, crossings, DRC, LVS, placement, routing, grid, macros, corners, parasitics, slack, clocks, electrical rules, constraints, SDC, exceptions, power and static IR drop pass, and so do the project's scan shift, four-state, insertion delay and clock slew, floorplan, stack and view checks.
+hand-off views with their check. In the release run's sign-off, the rebuilt views, size, structure, design, bench, equivalence, coverage, mutants, gate-level simulation, the RTL match, crossings, DRC, LVS, placement, routing, grid, macros, corners, parasitics, slack, clocks, electrical rules, constraints, SDC, exceptions, power, static IR drop and the goals pass, and so do the project's scan shift, four-state, insertion delay and clock slew, floorplan, stack and view checks. The lock check did not apply in the release checkout, which had no locked limits beside it, and `signoff run --only lock` on the project's own checkout passed.
 
-Open, each with its figure and cause in `signoff/pending`:
-- the die-area goal, whose assumed cell area is 1,161 um2 under the measured
-  one (the outline of run `pass-3` meets the specification's 52% starting
-  utilization with the measured cells); the core alone is under the goal, and
-  with a core-to-die margin of 0.108 and 0.27 um in place of 2.16 um, run
-  `trial-5` met it (72,496 um2) through detailed routing with no router
-  violation, but the ECO stages and the sign-off have not run on that
-  floorplan;
-- the walk time of review finding R12 (28 cycles against 24).
+Open, with its figure and cause in `signoff/pending`:
+- the walk time of review finding R12 (28.1 cycles against 24 in the
+  workload). The statement of work's target, the allocation rate, is met at
+  0.984 of rated, and the RTL is frozen.
 
-Release 1.2 could hold up to ten M6.W.3 and M7.W.3 markers at the ends of
-short clock trunk segments, since the trunk's 64 nm width is an even multiple
-of the minimum width, which the deck forbids on a shape under 641 nm long; a
-second draw of DRC windows (`signoff run --only drc --seed 7`) found two. The
-patch stage now routes the trunk at 96 nm, three times the minimum width, and
-on release 1.3 both the release run's draw and the draw with seed 7 passed.
-The deck judges 157 of the die's 782 windows on each draw, so the other
-windows were not checked. Neither 64 nor 96 nm is a width of the technology
-LEF's width table for M6 and M7 (32, 160, 288, 416 and 544 nm); the deck and
-the router accept the trunk, but a chip DRC that enforces that table would
-report its 13 nets.
-
-The mutant check of the release run left four survivors. After the run the
-bench gained one case, which catches one of them, and the Mutants section of
-`doc/plan.rst` gives the reasons why the other three cannot change behaviour
-at the ports. The release run's bench, mutant and coverage figures are those
-of the bench before that case.
+Weaknesses of release 1.4 that no check fails on:
+- Hold at FF has 0.4 ps of slack on the input path from `scan_in[2]`, with
+  the SDC's minimum input delay of 0. The flow's own timing read +3.8 ps as
+  its worst hold slack, and where it and the sign-off differ on that path
+  was not examined.
+- The die-area goal is met by the core-to-die margin (0.108 um west and
+  east, 0.27 um south and north), not by the cell area that the goal
+  assumes: the cells with scan flops take 15,261 um2, where the goal's
+  derivation takes about 14,100 um2 and a 2.16 um margin. With the small
+  margin the power grid stage left out 14 via stacks of the southmost `VSS`
+  rail under the south-edge pins (`runs/pass-7.rst`).
+- The DRC deck judges 152 of the die's 759 windows on each draw, so the other
+  windows were not checked. The clock trunk is routed at 96 nm, three times
+  the minimum width, against the M6.W.3 and M7.W.3 markers that a 64 nm
+  trunk gave in release 1.2. Neither 64 nor 96 nm is a width of the
+  technology LEF's width table for M6 and M7 (32, 160, 288, 416 and 544 nm);
+  the deck and the router accept the trunk, but a chip DRC that enforces that
+  table would report its 13 nets.
+- The mutant check of the release run left three survivors, and the Mutants
+  section of `doc/plan.rst` gives the reasons why they cannot change
+  behaviour at the ports.
 
 The RTL is frozen from commit `845979b`; the only change since, the removal of
 three package functions that no RTL calls, is named by the coverage report in
