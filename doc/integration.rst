@@ -200,11 +200,10 @@ In the sign-off of run `pass-7` the abstract matched the layout in its
 329.454 x 220.05 um outline, in all 303 signal pins (193 on M4 on the west
 edge, 110 on M5 on the south edge) and in the 31 M7 straps of each supply
 net, its obstruction covered the layout on every layer, and both models
-matched the flat block as listed above. `make check-views-faults` was not run
-on the views of run `pass-7`. It last ran on the views of run `pass-6`, after
-that run's sign-off, and showed that the check fails on an abstract with one
-signal pin moved by 0.1 um and on a slow model with one setup figure raised
-by 10 ps.
+matched the flat block as listed above. After that sign-off,
+`make check-views-faults` on the views of run `pass-7` showed that the check
+fails on an abstract with one signal pin moved by 0.1 um and on a slow model
+with one setup figure raised by 10 ps.
 
 The check does not compare the netlists with the database or read a model
 into a top-level timing run through a wrapper netlist. The GDS layer stack is
@@ -1175,9 +1174,8 @@ kit's GDS layers of V7, M8, V8, M9 and V9 (75, 80, 85, 90 and 95), which it
 reads from the kit's nine-metal KLayout technology. `make check-stack` runs it
 on the routed and final databases and on the GDS, and in run `pass-7` it
 passed on all three. `make check-faults` shows that it fails on a GDS with an
-M8 shape and on a database with M8 wires and V7 vias. It last did so on the
-final database of run `pass-6`, after that run's sign-off, and was not run on
-run `pass-7`.
+M8 shape and on a database with M8 wires and V7 vias. It did so on the final
+database of run `pass-7`, after that run's sign-off.
 
 Open items
 ----------
@@ -1224,8 +1222,9 @@ the edge across a trunk wire is an odd multiple of the minimum whatever the
 segment's length. The final DEF of run `pass-7` holds four trunk segments on
 M6 shorter than 641 nm (144 to 240 nm long), and all four carry the 96 nm
 rule. The default draw of windows in the sign-off of run `pass-7` found no
-judged marker. The draw with seed 7, which passed on the GDS of release 1.3,
-was not run on the GDS of run `pass-7`.
+judged marker. After that sign-off, a second draw (`signoff run --only drc
+--seed 7`) judged another 152 windows of the GDS of run `pass-7` and found no
+judged marker either.
 
 Note that neither 64 nor 96 nm is one of the widths that the technology LEF
 lists for M6 and M7 in its LEF58_WIDTHTABLE property (32, 160, 288, 416 and
@@ -1304,10 +1303,10 @@ files and the specification.
      - the sign-off's routing check
    * - DRC (`pass-7`)
      - the sign-off's DRC check, on its default draw of windows
-   * - M6.W.3 markers of release 1.2 and release 1.3
+   * - M6.W.3 markers of releases 1.2 to 1.4
      - `signoff run --only drc --seed 7` on the GDS of release 1.2, after
-       the release 1.2 run, and on the GDS of release 1.3 after its release
-       run
+       the release 1.2 run, on the GDS of release 1.3 after its release
+       run, and on the GDS of run `pass-7` after its sign-off
    * - Walk time and allocation rate (`pass-7`)
      - the sign-off's testbench figures and goals check, and the project's
        list of open items (`signoff/pending`)
@@ -1325,9 +1324,6 @@ The following were not run or were run in part:
 * A timing model at TT and a timing model of the shift mode.
 * The clock check at TT. The sign-off's clocks check gives the mean arrivals
   and the clock pin slew at TT.
-* `make check-views-faults` and `make check-faults` on run `pass-7`. Both
-  last ran on the final database and views of run `pass-6`.
-* `signoff run --only drc --seed 7` on the GDS of run `pass-7`.
 * A dynamic IR drop analysis. The IR figures are static, with ideal supplies
   at the block's pins.
 * A top-level timing run that reads a model through a wrapper netlist.

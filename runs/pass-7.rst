@@ -173,3 +173,19 @@ stage's own extracted timing read +3.8 ps as the worst hold slack at FF over
 every path. The sign-off times the same path at 0.4 ps with its own
 extraction and port drivers. Where the two timers differ on that path was not
 examined, and no extra margin on port hold paths was set.
+
+After the release run, `make check-faults` on the final database and `make
+check-views-faults` on the views of this pass, in the same checkout, showed
+that the stack, clock, scan and view checks fail on their bad inputs:
+
+::
+
+   check-faults: every check failed on its bad input and passed on the clean cases
+   check-views-faults: the view check failed on each bad input
+
+A second draw of DRC windows, `signoff run --only drc --seed 7` on the same
+GDS in its own folder, judged another 152 of the 759 windows and passed:
+
+::
+
+   PASS  drc          3 of 3 items passed, 1647 s

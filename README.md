@@ -88,8 +88,9 @@ Weaknesses of release 1.4 that no check fails on:
   derivation takes about 14,100 um2 and a 2.16 um margin. With the small
   margin the power grid stage left out 14 via stacks of the southmost `VSS`
   rail under the south-edge pins (`runs/pass-7.rst`).
-- The DRC deck judges 152 of the die's 759 windows on each draw, so the other
-  windows were not checked. The clock trunk is routed at 96 nm, three times
+- The DRC deck judges 152 of the die's 759 windows on each draw. The release
+  run's draw and a second draw with seed 7 passed, and the other windows were
+  not checked. The clock trunk is routed at 96 nm, three times
   the minimum width, against the M6.W.3 and M7.W.3 markers that a 64 nm
   trunk gave in release 1.2. Neither 64 nor 96 nm is a width of the
   technology LEF's width table for M6 and M7 (32, 160, 288, 416 and 544 nm);
