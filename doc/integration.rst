@@ -1319,6 +1319,11 @@ files and the specification.
    * - Seven-metal platform
      - the output lines of `flow/make_platform.py`
 
+After the sign-off, `signoff run signoff/sf_slice.toml --release` on a clean
+checkout of commit `efeae1f`, which adds the recorded figures and the
+pictures and changes no input of the flow, ended in SIGNOFF PASS with
+29 checks passed.
+
 The following were not run or were run in part:
 
 * A timing model at TT and a timing model of the shift mode.

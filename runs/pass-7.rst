@@ -189,3 +189,14 @@ GDS in its own folder, judged another 152 of the 759 windows and passed:
 ::
 
    PASS  drc          3 of 3 items passed, 1647 s
+
+With every check passed, `signoff run signoff/sf_slice.toml --release` then
+ran on a clean checkout of commit `efeae1f`, which adds the recorded figures
+and the pictures to `acf6396` and changes no input of the flow. It applied
+the release bars, compared the figures with `runs/signoff.csv`, and passed in
+76 minutes:
+
+::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults

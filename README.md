@@ -17,7 +17,9 @@ the working tree). The run found every stage up to date, since `make views`
 had built them from the same files (`runs/pass-7.rst`). The sign-off command
 ended in **SIGNOFF PASS** with 28 checks passed, and every project check
 passed, so the block is signed off at every target that the sign-off and
-the project's checks judge. The walk time of review finding R12 stays a
+the project's checks judge. `signoff run signoff/sf_slice.toml --release`
+on a clean checkout of commit `efeae1f`, which adds the recorded figures and
+the pictures, also ended in SIGNOFF PASS (29 checks passed). The walk time of review finding R12 stays a
 listed miss in `signoff/pending` (see below). Releases 1.0 (run `pass-3`),
 1.1 (run `pass-4`), 1.2 (run `pass-5`) and 1.3 (run `pass-6`) are
 superseded. The picture is the final database of that run (`make
