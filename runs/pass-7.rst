@@ -1,5 +1,5 @@
 Pass 7: the small-margin floorplan through the ECO stages and sign-off
-=====================================================================
+======================================================================
 
 Pass 7 takes the floorplan of run `trial-5` to the sign-off. The core is that
 of passes 3 to 6, and the margin between core and die is 2 sites (0.108 um)
