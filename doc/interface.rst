@@ -12,9 +12,10 @@ Ports
 
 Every data input goes straight into a flop and every output, each ready
 included, comes straight from a flop. A transfer happens on a rising edge of
-`clk` with valid and ready both high. The line address is the slice-local line
-address, after the home agent has removed the 6 offset bits and the 5
-slice-select bits.
+`clk` with valid and ready both high. A valid, once high, stays high with its
+data until the transfer. The home agent must keep this rule on its requests.
+The line address is the slice-local line address, after the home agent has
+removed the 6 offset bits and the 5 slice-select bits.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +128,15 @@ Every lookup gets exactly one response, and responses leave in the order in
 which the lookups were accepted. A hit returns `rsp_hit` 1 and the presence
 before the update. A miss returns 0 and a presence of 0. The response of an
 idle slice is valid eight cycles after the lookup's handshake
-(`rsp_valid` is high in the eighth cycle after the accepting edge).
+(`rsp_valid` is high in the eighth cycle after the accepting edge). A slice is
+idle when STATUS.IDLE would read 1.
+
+With `rsp_ready` high, the slice accepts at least 0.97 lookups a cycle for
+lookups of any lines not chosen by their positions, at any fill of the table,
+that no ordering rule holds (Langholm-SF slice specification, Ordering rules)
+and whose allocating misses come at most W in 32 lookups, W being the number
+of walk contexts in CONFIG. For lines chosen by their positions to share one
+bank, it accepts at least LIMIT-PLACEHOLDER lookups a cycle.
 
 Each line has one position in each of the four ways. When one of those
 positions holds an entry with an uncorrectable error, the lookup is answered
@@ -245,7 +254,7 @@ that the table forbids, ends with `pslverr` high and changes nothing.
    * - 0x008
      - VALID_COUNT
      - read
-     - [13:0] number of valid entries
+     - [13:0] number of entries written valid, poisoned ones included
    * - 0x00C
      - CONFIG
      - read
@@ -283,12 +292,14 @@ that the table forbids, ends with `pslverr` high and changes nothing.
 A write to KEY0 to KEY3 is accepted only while ENABLE is 0, IDLE is 1 and
 VALID_COUNT is 0. A write of CTRL with INIT set is accepted only while ENABLE is
 0 and IDLE is 1. Initialization writes every entry invalid, so VALID_COUNT is 0
-and every poisoned entry is gone when it ends. Any access while the core clock
-domain is in reset or initializing ends with `pslverr`. Reserved bits read 0.
-An address whose two low bits are not zero is unmapped. A write to a read-only
-register is ignored without an error. `prdata` is 0 when `pslverr` is high. A
-transfer is answered in the access phase, at the earliest in the cycle after
-PSEL was first seen high.
+and every poisoned entry is gone when it ends. INIT leaves CORRECTED,
+UNCORRECTABLE and ERROR_LOG unchanged. A request accepted while initialization
+runs is applied after it. Any access while the core clock domain is in reset
+or initializing ends with `pslverr`. Reserved bits read 0. An address whose
+two low bits are not zero is unmapped. A write to a read-only register is
+ignored without an error. `prdata` is 0 when `pslverr` is high. A transfer is
+answered in the access phase, at the earliest in the cycle after PSEL was
+first seen high.
 
 While ENABLE is 0, `lkp_ready` and `evt_ready` are low. Requests that were
 already accepted complete normally, so you can wait for IDLE after clearing

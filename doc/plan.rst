@@ -140,8 +140,8 @@ output register is stage R.
      - transport to the banks of its four positions
    * - G
      - bank channel
-     - the lookup always wins its bank, the arbiter gives the other banks to
-       background requests and drives the macro pins
+     - the lookup wins its bank unless initialization runs, the arbiter gives
+       the other banks to background requests and drives the macro pins
    * - X
      - bank channel
      - macro output merged slot by slot with the buffered writes into the row
@@ -513,8 +513,8 @@ back-invalidation never arrives. The kill rests on that exact cycle: a later
 change of the pipeline's timing would leave the case checking correct
 behaviour without exposing the mutant.
 
-The other three survivors change no behaviour at the ports, for these
-reasons:
+The other three survivors change no behaviour at the ports, apart from the
+one case of mutant 92 that its row gives, for these reasons:
 
 .. list-table::
    :header-rows: 1
@@ -536,10 +536,15 @@ reasons:
    * - 92, `main_result_valid` of bank 0 held at 1 in the enable of way 0's
        stage-T result register
      - The front end reads that register only for a lookup at stage M. The
-       pipeline from H to M is fixed, a lookup always wins its bank, and
-       initialization never overlaps a lookup, so the valid bit was set
-       whenever the register is read, and it holds the same value in both
-       versions.
+       pipeline from H to M is fixed and a lookup wins its bank unless
+       initialization runs, so the valid bit was set whenever the register is
+       read, and it holds the same value in both versions. The exception is a
+       lookup accepted on the edge on which an initialization by INIT starts.
+       It reaches its bank during initialization and gets no result, and its
+       allocation then takes way 0's hint from the register, which can differ
+       between the versions. A walk checks its hints against its own reads, so
+       the hint can change the timing at the ports but not what the walk
+       writes.
 
 `signoff run --only mutants` with the new case, in its own folder, caught 19
 of 20 mutants of the control logic, against 18 of 20 in the release run, and
