@@ -46,7 +46,7 @@
       "+test=apb +power_up=together +verilator+rand+reset+2",
       "+test=apb +period_ns=7.3 +pclk_phase_ns=1.17",
       "+test=backpressure",
-      "+test=onebank",
+      "+test=bandwidth",
       "+test=resets +power_up=staged +verilator+rand+reset+2"
     ]
   },

@@ -115,6 +115,14 @@ def entry_presence(data):
     return data & PRESENCE_MASK
 
 
+def insert_start(line):
+    """Way that an insert tries first: the XOR of the line address's bit pairs."""
+    way = 0
+    for shift in range(0, ADDR_BITS, 2):
+        way ^= (line >> shift) & 0x3
+    return way
+
+
 def line_tag(line):
     return line >> INDEX_BITS & TAG_MASK
 
@@ -344,8 +352,10 @@ class SnoopFilter:
         if any(slot.poisoned for slot in occupants):
             return self.finish(walk, "covered")
 
-        # Insert at the lowest empty position
-        for slot in occupants:
+        # Insert at the first empty position from the line's starting way
+        start = insert_start(line)
+        for step in range(WAYS):
+            slot = occupants[(start + step) % WAYS]
             if slot.empty:
                 self.write(slot.way, slot.index, entry, True)
                 walk.written.append((slot.way, slot.index))

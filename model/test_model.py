@@ -164,8 +164,9 @@ def lookup_opcodes():
     expect(model.lookup(QUERY, 1, line) == (0, 0, 0) and model.valid_count == 0, "QUERY miss allocated")
     expect(model.lookup(INVALIDATE, 1, line) == (0, 0, 0) and model.valid_count == 0, "INVALIDATE miss allocated")
     expect(model.lookup(READ_SHARED, 1, line) == (0, 0, 0) and model.valid_count == 1, "READ_SHARED miss")
-    expect(model.last_walk.kind == "insert" and model.last_walk.written == [(0, model.line_index(0, line))],
-           "first insert must take way 0")
+    start = sf_model.insert_start(line)
+    expect(model.last_walk.kind == "insert" and model.last_walk.written == [(start, model.line_index(start, line))],
+           "first insert must take the line's starting way")
     expect(model.lookup(READ_SHARED, 7, line) == (1, 0x2, 0), "READ_SHARED hit")
     expect(model.lookup(READ_UNIQUE, 3, line) == (1, 0x82, 0), "READ_UNIQUE hit")
     expect(model.lookup(QUERY, 9, line) == (1, 0x8, 0), "QUERY hit")
@@ -214,18 +215,20 @@ def poison_covers_and_updates():
     line = 0x2468ACE13
     positions = model.positions(line)
     model.lookup(READ_SHARED, 2, line)
-    # Poison way 1's position of the line while the line sits in way 0
-    model.codes[1][positions[1][1]] = 0x3
+    # Poison another way's position of the line while the line sits in its starting way
+    home = sf_model.insert_start(line)
+    other_way = (home + 1) % 4
+    model.codes[other_way][positions[other_way][1]] = 0x3
     count = model.valid_count
     expect(model.lookup(READ_SHARED, 6, line) == (1, PRESENCE_MASK, 1), "poison must answer all ones")
-    expect(model.peek(*positions[0]).presence == 0x44, "true hit beside poison must be updated")
-    other = model.index_line(1, 0x5A5A5A, positions[1][1])
+    expect(model.peek(*positions[home]).presence == 0x44, "true hit beside poison must be updated")
+    other = model.index_line(other_way, 0x5A5A5A, positions[other_way][1])
     expect(model.lookup(READ_UNIQUE, 1, other) == (1, PRESENCE_MASK, 1), "poison must cover other lines")
     expect(model.valid_count == count and model.last_walk is None, "a poisoned lookup must not allocate")
     model.evict(2, other)
     model.evict(6, line)
-    expect(model.codes[1][positions[1][1]] == 0x3, "a notice must not write a poisoned entry")
-    expect(model.peek(*positions[0]).presence == 0x4, "a notice must clear the true hit beside poison")
+    expect(model.codes[other_way][positions[other_way][1]] == 0x3, "a notice must not write a poisoned entry")
+    expect(model.peek(*positions[home]).presence == 0x4, "a notice must clear the true hit beside poison")
 
 
 # Walks worked by hand
@@ -328,13 +331,23 @@ def walk_covered_by_poison():
 
 
 @check
-def walk_insert_lowest_empty():
+def walk_insert_first_empty():
     model = new_filter(WALK_KEYS)
     positions = model.positions(WALK_LINE)
-    place(model, positions[0][0], positions[0][1], 0x000777, 0x1)
+    start = sf_model.insert_start(WALK_LINE)
+    place(model, positions[start][0], positions[start][1], 0x000777, 0x1)
     model.lookup(READ_SHARED, WALK_MODULE, WALK_LINE)
-    expect(model.last_walk.kind == "insert" and model.last_walk.written == [positions[1]], "insert must take p_1")
+    after = positions[(start + 1) % 4]
+    expect(model.last_walk.kind == "insert" and model.last_walk.written == [after], "insert must take the next way")
     expect(model.valid_count == 2, "an insert adds one")
+
+
+@check
+def insert_start_spreads():
+    # Any four consecutive lines from a multiple of four start in four different ways
+    for base in (0, 0x400, 0x12345670, (1 << 35) - 4):
+        starts = {sf_model.insert_start(base + offset) for offset in range(4)}
+        expect(starts == {0, 1, 2, 3}, "four consecutive lines must start in four ways")
 
 
 def main():

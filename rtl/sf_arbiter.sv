@@ -1,6 +1,8 @@
 // Bank arbiter
 
-module sf_arbiter (
+module sf_arbiter #(
+  parameter int unsigned WAIT_LIMIT = 16
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         init_active,
@@ -20,12 +22,15 @@ module sf_arbiter (
   output logic         sram_enable,
   output logic         sram_write,
   output logic [7:0]   sram_row,
-  output logic [255:0] sram_write_data
+  output logic [255:0] sram_write_data,
+  output logic         starved
 );
 
   logic background_free;
   logic queue_turn;
   logic queue_first;
+  logic background_wait;
+  logic [4:0] wait_cycles;
 
   // Serve initialization, then the lookup
   assign main_grant = main_valid & ~init_active;
@@ -41,6 +46,19 @@ module sf_arbiter (
       queue_turn <= 1'b0;
     end else if (queue_grant | fifo_grant) begin
       queue_turn <= fifo_grant;
+    end
+  end
+
+  // Report a background request that has waited WAIT_LIMIT cycles, so that stage H leaves this bank a free cycle.
+  // Lookups win every cycle, so without the report a stream of lookups to this bank would stop walks and evictions.
+  assign background_wait = (queue_valid | fifo_valid) & ~queue_grant & ~fifo_grant;
+  assign starved = wait_cycles == 5'(WAIT_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (reset || !background_wait) begin
+      wait_cycles <= '0;
+    end else if (!starved) begin
+      wait_cycles <= wait_cycles + 5'd1;
     end
   end
 

@@ -48,6 +48,7 @@ module sf_bank #(
   output logic [1:0]        wb_lookup_slot,
   input  logic              wb_override_valid,
   input  sf_pkg::code_t     wb_override_code,
+  output logic              starved,
   output logic              idle
 );
 
@@ -226,7 +227,8 @@ module sf_bank #(
     .sram_enable(sram_enable),
     .sram_write(sram_write),
     .sram_row(sram_row),
-    .sram_write_data(sram_write_data)
+    .sram_write_data(sram_write_data),
+    .starved(starved)
   );
 
   sf_sram u_sram (

@@ -195,7 +195,7 @@ module sf_evict #(
   // Read the four positions
   for (genvar way = 0; way < 4; way++) begin : gen_read
     assign read_valid[way] = (state == ENGINE_READ) & read_pending[way];
-    assign read_bank[way] = engine_index[way][10];
+    assign read_bank[way] = index_bank(engine_index[way]);
     assign read_row[way] = engine_index[way][9:2];
     assign read_slot[way] = engine_index[way][1:0];
     assign read_tag[way] = 4'(way);
@@ -263,7 +263,7 @@ module sf_evict #(
   end
 
   assign write_valid = state == ENGINE_WRITE;
-  assign write_bank = engine_index[write_way][10];
+  assign write_bank = index_bank(engine_index[write_way]);
   assign write_row = engine_index[write_way][9:2];
   assign write_slot = engine_index[write_way][1:0];
   assign write_entry = write_data;

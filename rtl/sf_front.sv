@@ -34,6 +34,7 @@ module sf_front (
   input  logic [3:0]             hit_push,
   input  logic [3:0]             head_take,
   input  logic                   alloc_pop,
+  input  logic [7:0]             bank_starved,
 
   // Stage D
   output logic [7:0]             main_valid,
@@ -91,6 +92,9 @@ module sf_front (
   logic allocating;
   logic [3:0] way_ok;
   logic credit_ok;
+  logic starved_seen;
+  logic [1:0] gap_wait;
+  logic gap;
   logic pass;
 
   // Credits
@@ -238,14 +242,32 @@ module sf_front (
   // beside the count rather than after the sum, to keep the adder off the path to the H pass.
   assign alloc_available = alloc_credit + 4'(alloc_return) + 4'(alloc_pop);
   assign credit_ok = (response_credit != 5'd0) & (~allocating | (alloc_credit != 4'd0) | alloc_return | alloc_pop) & (&way_ok);
-  assign pass = a_valid & ~hold & credit_ok;
+  // Leave a free cycle in every bank when one reports a starved background request. Any cycle without a pass frees
+  // the banks two cycles later, and the report clears three cycles after that, so a gap waits three cycles after
+  // any cycle without a pass.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      starved_seen <= 1'b0;
+      gap_wait <= '0;
+    end else begin
+      starved_seen <= |bank_starved;
+      if (!pass) begin
+        gap_wait <= 2'd3;
+      end else if (gap_wait != 2'd0) begin
+        gap_wait <= gap_wait - 2'd1;
+      end
+    end
+  end
+
+  assign gap = starved_seen & (gap_wait == 2'd0);
+  assign pass = a_valid & ~hold & credit_ok & ~gap;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       response_credit <= 5'd16;
       alloc_credit <= 4'd8;
       for (int way = 0; way < 4; way++) begin
-        way_credit[way] <= 4'd6;
+        way_credit[way] <= 4'd7;
       end
     end else begin
       response_credit <= response_credit - 5'(pass) + 5'(response_transfer);
@@ -307,8 +329,8 @@ module sf_front (
       main_valid <= '0;
     end else begin
       for (int way = 0; way < 4; way++) begin
-        main_valid[2 * way] <= stage_valid[1] & ~stage_index[1][way][10];
-        main_valid[2 * way + 1] <= stage_valid[1] & stage_index[1][way][10];
+        main_valid[2 * way] <= stage_valid[1] & ~index_bank(stage_index[1][way]);
+        main_valid[2 * way + 1] <= stage_valid[1] & index_bank(stage_index[1][way]);
       end
     end
   end

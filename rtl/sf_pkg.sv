@@ -55,6 +55,26 @@ package sf_pkg;
     return line[ADDR_BITS-1:INDEX_BITS];
   endfunction
 
+  // Bank of an index: the parity of its bits, so that lines that differ in one low address bit lie in opposite banks
+  function automatic logic index_bank(index_t index);
+    return ^index;
+  endfunction
+
+  // Index of a bank's row and slot
+  function automatic index_t bank_index(logic bank, logic [7:0] row, logic [1:0] slot);
+    return {bank ^ (^{row, slot}), row, slot};
+  endfunction
+
+  // Way that an insert tries first: the XOR of the line address's bit pairs, so that new lines spread over the ways
+  function automatic logic [1:0] insert_start(line_t line);
+    logic [1:0] way;
+    way = {1'b0, line[ADDR_BITS-1]};
+    for (int unsigned i = 0; i < ADDR_BITS - 1; i += 2) begin
+      way = way ^ line[i +: 2];
+    end
+    return way;
+  endfunction
+
   // Hash H_w of a tag
   function automatic index_t tag_hash(logic [1:0] way, tag_t tag);
     index_t result;

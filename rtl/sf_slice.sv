@@ -145,6 +145,7 @@ module sf_slice (
   logic [7:0] wb_override_valid;
   logic [7:0][63:0] wb_override_code;
   logic [7:0] bank_idle;
+  logic [7:0] bank_starved;
 
   // Way write buffers
   logic [3:0] way_push;
@@ -309,6 +310,7 @@ module sf_slice (
     .rsp_error(rsp_error),
     .responses_queued(responses_queued),
     .responses_sent(responses_sent),
+    .bank_starved(bank_starved),
     .idle(front_idle)
   );
 
@@ -362,6 +364,7 @@ module sf_slice (
       .wb_lookup_slot(wb_lookup_slot[bank]),
       .wb_override_valid(wb_override_valid[bank]),
       .wb_override_code(wb_override_code[bank]),
+      .starved(bank_starved[bank]),
       .idle(bank_idle[bank])
     );
 
@@ -674,7 +677,7 @@ module sf_slice (
     for (int bank = 7; bank >= 0; bank--) begin
       if (error_valid[bank]) begin
         error_report_uncorrectable <= error_uncorrectable[bank];
-        error_report_position <= {2'(bank / 2), 1'(bank % 2), error_row[bank], error_slot[bank]};
+        error_report_position <= {2'(bank / 2), bank_index(1'(bank % 2), error_row[bank], error_slot[bank])};
       end
     end
   end

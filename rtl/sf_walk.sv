@@ -243,7 +243,8 @@ module sf_walk #(
   logic enter_commit;
   logic commit_victim;
   logic commit_from_decide;
-  logic [1:0] lowest_empty;
+  logic [1:0] first_way;
+  logic [1:0] first_empty;
 
   // Locks and drains
   logic hold_new;
@@ -467,17 +468,17 @@ module sf_walk #(
                           & ((state == WALK_LOCK) | (state == WALK_DRAIN) | (state == WALK_READ));
       read_valid[way] = read_level_one[way] | read_reread[way] | read_level_two[way];
       if (read_level_one[way]) begin
-        read_bank[way] = position[way][10];
+        read_bank[way] = index_bank(position[way]);
         read_row[way] = position[way][9:2];
         read_slot[way] = position[way][1:0];
         read_tag[way] = 4'(way);
       end else if (read_reread[way]) begin
-        read_bank[way] = choice_position[10];
+        read_bank[way] = index_bank(choice_position);
         read_row[way] = choice_position[9:2];
         read_slot[way] = choice_position[1:0];
         read_tag[way] = choice;
       end else begin
-        read_bank[way] = level_two_position[way][10];
+        read_bank[way] = index_bank(level_two_position[way]);
         read_row[way] = level_two_position[way][9:2];
         read_slot[way] = level_two_position[way][1:0];
         read_tag[way] = 4'd4 + level_two_pick[way];
@@ -687,7 +688,7 @@ module sf_walk #(
       offer_key[bank] <= {result_entry[bank].valid ? result_count[bank] : 6'd0, result_id[bank][3:0]};
       offer_entry_valid[bank] <= result_entry[bank].valid;
       offer_tag[bank] <= result_entry[bank].tag;
-      offer_position[bank] <= {1'(bank % 2), result_row[bank], result_slot[bank]};
+      offer_position[bank] <= bank_index(1'(bank % 2), result_row[bank], result_slot[bank]);
     end
   end
 
@@ -836,11 +837,14 @@ module sf_walk #(
   assign new_way = commit_insert ? insert_way : choice_first;
   assign move_write = ~commit_insert & choice_level_two;
 
+  // Insert at the first empty position from the line's own starting way
+  assign first_way = insert_start(new_line);
+
   always_comb begin
-    lowest_empty = 2'd0;
-    for (int way = 3; way >= 0; way--) begin
-      if (!occupant_valid[way]) begin
-        lowest_empty = 2'(way);
+    first_empty = first_way;
+    for (int step = 3; step >= 0; step--) begin
+      if (!occupant_valid[first_way + 2'(step)]) begin
+        first_empty = first_way + 2'(step);
       end
     end
   end
@@ -850,7 +854,7 @@ module sf_walk #(
   always_comb begin
     if (!new_done) begin
       write_way = new_way;
-      write_bank = position[new_way][10];
+      write_bank = index_bank(position[new_way]);
       write_row = position[new_way][9:2];
       write_slot = position[new_way][1:0];
       write_entry.valid = 1'b1;
@@ -858,7 +862,7 @@ module sf_walk #(
       write_entry.presence = presence_t'(1) << new_module;
     end else begin
       write_way = choice_way;
-      write_bank = choice_position[10];
+      write_bank = index_bank(choice_position);
       write_row = choice_position[9:2];
       write_slot = choice_position[1:0];
       write_entry.valid = 1'b1;
@@ -872,7 +876,7 @@ module sf_walk #(
   always_ff @(posedge clk) begin
     if (enter_commit) begin
       commit_insert <= state == WALK_READ;
-      insert_way <= lowest_empty;
+      insert_way <= first_empty;
       new_done <= 1'b0;
       move_done <= 1'b0;
     end else if (state == WALK_COMMIT && write_grant) begin

@@ -981,25 +981,37 @@ module sf_slice_tb;
     wait_lookup(id, "allocation");
   endtask
 
-  // Insert the plan way by way, then add the planned sharers
+  // Insert the plan in rounds, then add the planned sharers
   task automatic build_plan(input string context_text);
-    int count;
-    for (int way = 0; way < WAYS; way++) begin
-      count = 0;
+    bit issued[$];
+    int ready[$];
+    int left;
+    foreach (model.plan[i]) begin
+      issued.push_back(1'b0);
+    end
+    left = model.plan.size();
+
+    // Allocate in rounds, each line once the positions that its insert tries first are occupied
+    while (left != 0) begin
+      ready.delete();
       foreach (model.plan[i]) begin
-        if (model.plan[i].way == way) begin
-          void'(lookup(READ_SHARED, model.random_module(), model.plan[i].line));
-          count++;
+        if (!issued[i] && model.plan_ready(i)) begin
+          ready.push_back(i);
         end
       end
-      foreach (model.plan[i]) begin
-        if (model.plan[i].way == way) begin
-          void'(lookup(QUERY, 5'd0, model.plan[i].line));
-        end
+      if (ready.size() == 0) begin
+        fail($sformatf("%s: %0d planned lines wait on each other", context_text, left));
+        break;
       end
-      if (count != 0) begin
-        wait_quiet(context_text);
+      foreach (ready[k]) begin
+        void'(lookup(READ_SHARED, model.random_module(), model.plan[ready[k]].line));
+        issued[ready[k]] = 1'b1;
       end
+      foreach (ready[k]) begin
+        void'(lookup(QUERY, 5'd0, model.plan[ready[k]].line));
+      end
+      left = left - ready.size();
+      wait_quiet(context_text);
     end
     foreach (model.plan[i]) begin
       if (!model.position_of.exists(model.plan[i].line) || model.position_of[model.plan[i].line] != model.line_position(model.plan[i].way, model.plan[i].line)) begin
@@ -1516,9 +1528,10 @@ module sf_slice_tb;
 
   task automatic random_pool(ref logic [34:0] pool[$], input int crowd_count, input int fresh_count);
     logic [10:0] index;
+    logic [34:0] line;
     pool.delete();
 
-    // Two crowds on opposite banks of every way
+    // Two crowds of 64 indexes a way, apart in index bit 10
     model.make_crowd(crowd_count / 2);
     foreach (model.crowd_lines[i]) begin
       pool.push_back(model.crowd_lines[i]);
@@ -1531,11 +1544,13 @@ module sf_slice_tb;
       pool.push_back(model.fresh_line());
     end
 
-    // Lines in one row of way 0
+    // Lines in one row of way 0 that try way 0 first
     index = model.random32()[10:0] & 11'h7FC;
-    for (int slot = 0; slot < 4; slot++) begin
-      pool.push_back(line_at(0, index | 11'(slot), model.random_tag(), model.keys[0]));
-      pool.push_back(line_at(0, index | 11'(slot), model.random_tag(), model.keys[0]));
+    for (int slot = 0; slot < 8; slot++) begin
+      do begin
+        line = line_at(0, index | 11'(slot / 2), model.random_tag(), model.keys[0]);
+      end while (insert_start(line) != 0);
+      pool.push_back(line);
     end
   endtask
 
@@ -1904,7 +1919,7 @@ module sf_slice_tb;
     for (int slot = 0; slot < 4; slot++) begin
       do begin
         lines[slot] = line_at(0, index | 11'(slot), model.random_tag(), model.keys[0]);
-      end while (model.line_in_use(lines[slot]) || model.is_occupied(model.line_position(0, lines[slot])));
+      end while (model.line_in_use(lines[slot]) || model.is_occupied(model.line_position(0, lines[slot])) || insert_start(lines[slot]) != 0);
     end
     foreach (lines[slot]) begin
       void'(lookup(READ_SHARED, 5'd10, lines[slot]));
@@ -2147,8 +2162,8 @@ module sf_slice_tb;
       model.reserved[new_lines[k]] = 1'b1;
     end
 
-    // Fill the other positions that the choices need: the first's level one and lower candidates, the second's below
-    // the shared one
+    // Fill the other positions that the choices need: the first's level one and lower candidates, and the second's
+    // positions that its insert tries before the shared one
     for (int w = 1; w < WAYS; w++) begin
       model.plan_fill(model.line_position(w, new_lines[0]));
     end
@@ -2156,8 +2171,8 @@ module sf_slice_tb;
       model.plan_fill(model.line_position(v, moved[0]));
     end
     if (own) begin
-      for (int w = 0; w < shared_way; w++) begin
-        model.plan_fill(model.line_position(w, new_lines[1]));
+      for (int rank = 0; rank < model.rank_of(new_lines[1], shared_way); rank++) begin
+        model.plan_fill(model.line_position(model.way_at_rank(new_lines[1], rank), new_lines[1]));
       end
     end else begin
       for (int w = 1; w < WAYS; w++) begin
@@ -2333,7 +2348,7 @@ module sf_slice_tb;
     model.filler_sharers = 1;
     for (int bank = 0; bank < 8; bank++) begin
       do begin
-        where = model.position(bank / 2, {1'(bank % 2), model.random32()[9:0]});
+        where = model.position(bank / 2, bank_index(1'(bank % 2), model.random32()[7:0], model.random32()[1:0]));
       end while (model.filled(where));
       targets[bank] = model.plan_at(where, 3);
     end
@@ -2897,10 +2912,15 @@ module sf_slice_tb;
             lines.push_back(tracked_line);
           end
         end
-        if (lines.size() < 8) begin
-          fail($sformatf("R11: only %0d crowded lines in way %0d", lines.size(), way));
+        bank = 2 * way + int'(index_bank(model.position_of[lines[0]][10:0]));
+        for (int i = lines.size() - 1; i >= 0; i--) begin
+          if (2 * way + int'(index_bank(model.position_of[lines[i]][10:0])) != bank) begin
+            lines.delete(i);
+          end
         end
-        bank = 2 * way + int'(model.position_of[lines[0]][10]);
+        if (lines.size() < 8) begin
+          fail($sformatf("R11: only %0d crowded lines in bank %0d", lines.size(), bank));
+        end
         start_lookups = lookups_accepted;
         start_cycle = cycle;
         while (cycle < start_cycle + 1500) begin
@@ -2944,8 +2964,10 @@ module sf_slice_tb;
         drain("R11");
       end
     end
-    note($sformatf("R11: lowest rate %0.3f lookups per cycle with every hit update in one bank (the workload bound is 0.97)",
-                   lowest));
+    note($sformatf("R11: lowest rate %0.3f lookups per cycle with every hit update in one bank, the bound is 0.33", lowest));
+    if (lowest < 0.33) begin
+      fail($sformatf("R11: %0.3f lookups per cycle with every hit update in one bank, under 0.33", lowest));
+    end
     reinitialize("R11");
     for (bank = 0; bank < 8; bank++) begin
       image_rows_case(bank);
@@ -2968,7 +2990,7 @@ module sf_slice_tb;
       do begin
         walk_line = model.free_line();
         own_index = way_index(1, walk_line, model.keys[1]);
-      end while (way_one_bank[1] >= 0 && int'(own_index[10]) != way_one_bank[1]);
+      end while (way_one_bank[1] >= 0 && int'(index_bank(own_index)) != way_one_bank[1]);
       for (int w = 0; w < WAYS; w++) begin
         occupant_sharers[w] = 1;
         walk_occupants[w] = '0;
@@ -2978,7 +3000,7 @@ module sf_slice_tb;
       for (int w = 0; w < WAYS; w++) begin
         if (w != 1) begin
           index = way_index(1, walk_occupants[w], model.keys[1]);
-          placed = placed && index != own_index && (way_one_bank[w] < 0 || int'(index[10]) == way_one_bank[w]);
+          placed = placed && index != own_index && (way_one_bank[w] < 0 || int'(index_bank(index)) == way_one_bank[w]);
         end
       end
       placed = placed && model.claim_neighbourhood(walk_line, walk_occupants);
@@ -2999,12 +3021,13 @@ module sf_slice_tb;
     logic [34:0] line;
     do begin
       line = model.free_line();
-    end while (int'(way_index(1, line, model.keys[1])[10]) != bank);
+    end while (int'(index_bank(way_index(1, line, model.keys[1]))) != bank);
     model.reserved[line] = 1'b1;
     return line;
   endfunction
 
-  // Lookups always win their bank, so a query a cycle with its way-1 position in bank 2 stops every background read there
+  // Lookups win their bank, so a query a cycle with its way-1 position in bank 2 holds background reads there until one
+  // has waited long enough for stage H to leave a free cycle
   function automatic void hold_bank_two(int count);
     repeat (count) begin
       void'(lookup(QUERY, model.random_module(), way_one_line(0)));
@@ -3099,7 +3122,7 @@ module sf_slice_tb;
     end
     for (int r = 0; r < 3; r++) begin
       for (int slot = 0; slot < 4; slot++) begin
-        where = model.position(bank / 2, {1'(bank % 2), rows[r], 2'(slot)});
+        where = model.position(bank / 2, bank_index(1'(bank % 2), rows[r], 2'(slot)));
         row_planned[r][slot] = !model.filled(where);
         if (row_planned[r][slot]) begin
           row_lines[r][slot] = model.plan_at(where, 3);
@@ -3157,6 +3180,310 @@ module sf_slice_tb;
   endfunction
 
   // Resets in traffic, at their minimum length, together, and across an APB transfer
+  // A lookup whose hit changes its entry: a module that is not yet a sharer, or a READ_UNIQUE once every module is
+  function automatic longint unsigned changing_lookup(logic [34:0] line, bit unique_op);
+    logic [31:0] holders;
+    holders = model.holders_of(line) | pending_reads(line);
+    if (unique_op || holders == 32'hFFFF_FFFF) begin
+      return lookup(READ_UNIQUE, model.other_module(model.holders_of(line)), line);
+    end
+    return lookup(READ_SHARED, model.other_module(holders), line);
+  endfunction
+
+  // Lookups accepted a cycle, from the first acceptance of a stream to its last
+  task automatic stream_rate_wait(ref longint unsigned ids[$], input string name);
+    while (lookup_queue.size() != 0 || !lookup_records[ids[ids.size() - 1]].accepted) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic real stream_rate(ref longint unsigned ids[$], input string name);
+    longint unsigned first;
+    longint unsigned last;
+    first = lookup_records[ids[0]].accept_cycle;
+    last = lookup_records[ids[ids.size() - 1]].accept_cycle;
+    return real'(ids.size() - 1) / real'(last - first);
+  endfunction
+
+  // Count the lines of a list in each way
+  function automatic string way_spread(ref logic [34:0] lines[$]);
+    int count[4];
+    count = '{0, 0, 0, 0};
+    foreach (lines[i]) begin
+      if (model.position_of.exists(lines[i])) begin
+        count[model.position_of[lines[i]][12:11]]++;
+      end
+    end
+    return $sformatf("%0d, %0d, %0d and %0d lines in ways 0 to 3", count[0], count[1], count[2], count[3]);
+  endfunction
+
+  // Rate of hits that write, on a table filled from empty one miss at a time
+  task automatic rate_random_case(input int start);
+    logic [34:0] lines[$];
+    logic [34:0] recent[$];
+    logic [34:0] line;
+    longint unsigned ids[$];
+    int offered;
+    real rate;
+    string name;
+    bit seen;
+    name = $sformatf("rate A, start %0d", start);
+    note($sformatf("case %s: 200 random lines allocated one at a time, then a hit that writes every cycle", name));
+    reinitialize(name);
+    for (int i = 0; i < 200; i++) begin
+      line = model.fresh_line();
+      lines.push_back(line);
+      allocate_and_wait(line, model.random_module());
+    end
+    drain(name);
+    note($sformatf("%s: %s", name, way_spread(lines)));
+
+    // One lookup a cycle, no line twice within 16 lookups
+    offered = 0;
+    while (offered < 800) begin
+      @(posedge clk);
+      if (lookup_queue.size() < 2) begin
+        do begin
+          line = lines[model.random_below(lines.size())];
+          seen = 1'b0;
+          foreach (recent[i]) begin
+            seen = seen || recent[i] == line;
+          end
+        end while (seen);
+        recent.push_back(line);
+        if (recent.size() > 16) begin
+          void'(recent.pop_front());
+        end
+        ids.push_back(changing_lookup(line, 1'b0));
+        offered++;
+      end
+    end
+    stream_rate_wait(ids, name);
+    rate = stream_rate(ids, name);
+    note($sformatf("%s: %0.3f lookups per cycle over %0d lookups", name, rate, ids.size()));
+    if (rate < 0.97) begin
+      fail($sformatf("%s: %0.3f lookups per cycle, the bound is 0.97", name, rate));
+    end
+    drain(name);
+  endtask
+
+  // Rate of hits that write over 256 consecutive lines
+  task automatic rate_consecutive_case(input int start, input bit unique_op);
+    logic [34:0] lines[$];
+    logic [34:0] base;
+    longint unsigned ids[$];
+    real rate;
+    string name;
+    name = $sformatf("rate B, start %0d, %s", start, unique_op ? "READ_UNIQUE" : "READ_SHARED");
+    base = {model.random32()[24:0], 10'h000};
+    note($sformatf("case %s: lines %09h to %09h allocated one at a time, then each in turn three times", name, base,
+                   base + 35'd255));
+    reinitialize(name);
+    for (int i = 0; i < 256; i++) begin
+      lines.push_back(base + 35'(i));
+      allocate_and_wait(lines[i], model.random_module());
+    end
+    drain(name);
+    note($sformatf("%s: %s", name, way_spread(lines)));
+    for (int pass = 0; pass < 3; pass++) begin
+      foreach (lines[i]) begin
+        while (lookup_queue.size() >= 2) begin
+          @(posedge clk);
+        end
+        ids.push_back(changing_lookup(lines[i], unique_op));
+        @(posedge clk);
+      end
+    end
+    stream_rate_wait(ids, name);
+    rate = stream_rate(ids, name);
+    note($sformatf("%s: %0.3f lookups per cycle over %0d lookups", name, rate, ids.size()));
+    if (rate < 0.97) begin
+      fail($sformatf("%s: %0.3f lookups per cycle, the bound is 0.97", name, rate));
+    end
+    drain(name);
+  endtask
+
+  task automatic test_rate();
+    for (int start = 0; start < 3; start++) begin
+      rate_random_case(start);
+    end
+    rate_consecutive_case(0, 1'b0);
+    rate_consecutive_case(1, 1'b1);
+  endtask
+
+  // Lines of one tag whose positions lie in one bank of every way, and those banks
+  logic [34:0] stream_lines[$];
+  int stream_banks[4];
+
+  function automatic void choose_stream();
+    logic [23:0] tag;
+    logic [34:0] line;
+    tag = model.random_tag();
+    stream_lines.delete();
+    for (int low = 0; low < 2048; low++) begin
+      line = {tag, 11'(low)};
+      if (index_bank(way_index(0, line, model.keys[0])) == 1'b0 && !model.line_in_use(line)) begin
+        stream_lines.push_back(line);
+      end
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      stream_banks[w] = int'(index_bank(way_index(w, stream_lines[0], model.keys[w])));
+    end
+  endfunction
+
+  function automatic bit in_stream_banks(logic [34:0] line, int skip);
+    for (int w = 0; w < WAYS; w++) begin
+      if (w != skip && int'(index_bank(way_index(w, line, model.keys[w]))) != stream_banks[w]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Full neighbourhood of a new line whose walk reads only the stream's banks, occupants with four sharers
+  task automatic build_stream_neighbourhood(input string name, output logic [34:0] new_line, output logic [34:0] members[$]);
+    logic [34:0] occupants[4];
+    logic [34:0] line;
+    int sharer_counts[4];
+    bit found;
+    model.clear_plan();
+    model.filler_sharers = 4;
+    do begin
+      new_line = model.free_line();
+    end while (!in_stream_banks(new_line, -1) || model.line_in_use(new_line));
+    model.reserved[new_line] = 1'b1;
+    for (int w = 0; w < WAYS; w++) begin
+      found = 1'b0;
+      for (int attempt = 0; attempt < 4000 && !found; attempt++) begin
+        line = line_at(w, way_index(w, new_line, model.keys[w]), model.random_tag(), model.keys[w]);
+        found = in_stream_banks(line, w) && model.line_fits(line, w);
+      end
+      if (!found) begin
+        fail($sformatf("bench: %s: no occupant for way %0d", name, w));
+      end
+      occupants[w] = line;
+      model.plan_line(line, w, 4);
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      model.plan_level_two(occupants[w], w, new_line);
+    end
+    members.delete();
+    foreach (model.plan[i]) begin
+      members.push_back(model.plan[i].line);
+    end
+    build_plan(name);
+    if (model.choose(new_line) < 0) begin
+      fail($sformatf("bench: %s: the new line has an empty position", name));
+    end
+  endtask
+
+  // Lookups of the stream, one a cycle, with a request of the caller's in place of one of them
+  int stream_next;
+
+  function automatic void stream_query();
+    void'(lookup(QUERY, model.random_module(), stream_lines[stream_next]));
+    stream_next = (stream_next + 1) % stream_lines.size();
+  endfunction
+
+  // A walk and notices while a lookup a cycle reads the banks that they need
+  task automatic test_starve();
+    logic [34:0] new_line;
+    logic [34:0] members[$];
+    logic [34:0] line;
+    logic [31:0] holders;
+    longint unsigned start_cycle;
+    longint unsigned start_lookups;
+    longint unsigned start_binvs;
+    longint unsigned start_notices;
+    longint unsigned last_notice;
+    longint unsigned longest;
+    longint unsigned accept_cycle;
+    longint unsigned id;
+    longint unsigned counted;
+    bit sent;
+    string name;
+
+    name = "starve, walk";
+    note($sformatf("case %s: a walk that needs a victim while a query a cycle reads its banks", name));
+    fresh_table(name);
+    choose_stream();
+    note($sformatf("%s: %0d stream lines, banks %0d, %0d, %0d and %0d of ways 0 to 3", name, stream_lines.size(),
+                   2 * 0 + stream_banks[0], 2 * 1 + stream_banks[1], 2 * 2 + stream_banks[2], 2 * 3 + stream_banks[3]));
+    build_stream_neighbourhood(name, new_line, members);
+    stream_next = 0;
+    start_cycle = cycle;
+    start_lookups = lookups_accepted;
+    start_binvs = binvs_received;
+    sent = 1'b0;
+    accept_cycle = 0;
+    while (cycle < start_cycle + 2000 && binvs_received == start_binvs) begin
+      @(posedge clk);
+      if (lookup_queue.size() < 2) begin
+        if (cycle >= start_cycle + 100 && !sent) begin
+          id = lookup(READ_SHARED, 5'd5, new_line);
+          sent = 1'b1;
+        end else begin
+          stream_query();
+        end
+      end
+      if (sent && accept_cycle == 0 && lookup_records[id].accept_cycle != 0) begin
+        accept_cycle = lookup_records[id].accept_cycle;
+      end
+    end
+    if (binvs_received == start_binvs) begin
+      fail($sformatf("%s: no back-invalidation in 2000 cycles of queries", name));
+    end else begin
+      note($sformatf("%s: back-invalidation %0d cycles after the miss was accepted, %0.3f lookups per cycle", name,
+                     cycle - accept_cycle, real'(lookups_accepted - start_lookups) / real'(cycle - start_cycle)));
+      if (cycle - accept_cycle > 400) begin
+        fail($sformatf("%s: the walk took %0d cycles, the bound is 400", name, cycle - accept_cycle));
+      end
+    end
+    repeat (50) begin
+      @(posedge clk);
+      if (lookup_queue.size() < 2) begin
+        stream_query();
+      end
+    end
+    drain(name);
+
+    // Notices by sharers of the neighbourhood, one offered every cycle
+    name = "starve, notices";
+    note($sformatf("case %s: a notice every cycle while a query a cycle reads the notices' banks", name));
+    start_cycle = cycle;
+    start_lookups = lookups_accepted;
+    start_notices = evictions_accepted;
+    counted = evictions_accepted;
+    last_notice = cycle;
+    longest = 0;
+    while (cycle < start_cycle + 2000) begin
+      @(posedge clk);
+      if (lookup_queue.size() < 2) begin
+        stream_query();
+      end
+      if (evictions_accepted != counted) begin
+        counted = evictions_accepted;
+        last_notice = cycle;
+      end else if (cycle - last_notice > longest) begin
+        longest = cycle - last_notice;
+      end
+      if (eviction_queue.size() < 2) begin
+        line = members[model.random_below(members.size())];
+        holders = model.holders_of(line) & ~queued_notices(line);
+        if (holders != 0) begin
+          evict(model.member_module(holders), line);
+        end
+      end
+    end
+    note($sformatf("%s: %0d notices taken in 2000 cycles, longest wait between notices %0d cycles, %0.3f lookups per cycle",
+                   name, evictions_accepted - start_notices, longest,
+                   real'(lookups_accepted - start_lookups) / real'(cycle - start_cycle)));
+    if (evictions_accepted - start_notices < 20) begin
+      fail($sformatf("%s: %0d notices taken in 2000 cycles, the bound is 20", name, evictions_accepted - start_notices));
+    end
+    drain(name);
+  endtask
+
   task automatic test_resets();
     logic [34:0] pool[$];
     logic [34:0] line;
@@ -3630,7 +3957,10 @@ module sf_slice_tb;
 
   initial begin
     wait_for_start();
-    if (test_name == "onebank") begin
+    if (test_name == "bandwidth") begin
+      test_rate();
+      test_starve();
+      reinitialize("bandwidth");
       test_onebank();
       test_finished = 1'b1;
     end
@@ -3788,7 +4118,7 @@ module sf_slice_tb;
       fail($sformatf("CONFIG reads %08h, expected 2 to 6 walk contexts and reserved bits 0", config_value));
     end
 
-    if (!(test_name inside {"workload", "cases", "random", "ordering", "errors", "apb", "backpressure", "onebank", "resets"})) begin
+    if (!(test_name inside {"workload", "cases", "random", "ordering", "errors", "apb", "backpressure", "bandwidth", "resets"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     test_started = 1'b1;

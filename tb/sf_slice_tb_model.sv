@@ -492,8 +492,10 @@ package sf_slice_tb_model;
         own[w] = line_position(w, line);
       end
 
-      // Insert at the lowest empty position
-      for (int w = 0; w < WAYS; w++) begin
+      // Insert at the first empty position from the line's starting way
+      for (int step = 0; step < WAYS; step++) begin
+        int w;
+        w = (insert_start(line) + step) % WAYS;
         if (!is_occupied(own[w])) begin
           choice_way = w;
           choice_other = -1;
@@ -683,13 +685,32 @@ package sf_slice_tb_model;
       return is_occupied(where) || planned.exists(where);
     endfunction
 
-    // Whether a line can be inserted at one way once its lower positions are filled
+    // Ways that an insert of a line tries before a given way
+    function automatic int rank_of(logic [34:0] line, int way);
+      return (way - insert_start(line) + WAYS) % WAYS;
+    endfunction
+
+    function automatic int way_at_rank(logic [34:0] line, int rank);
+      return (insert_start(line) + rank) % WAYS;
+    endfunction
+
+    // Whether a line can be inserted at one way once the positions that its insert tries first are filled
     function automatic bit line_fits(logic [34:0] line, int way);
       if (covered_by_poison(line) || line_in_use(line) || filled(line_position(way, line)) || keep_empty.exists(line_position(way, line))) begin
         return 1'b0;
       end
-      for (int u = 0; u < way; u++) begin
-        if (keep_empty.exists(line_position(u, line))) begin
+      for (int rank = 0; rank < rank_of(line, way); rank++) begin
+        if (keep_empty.exists(line_position(way_at_rank(line, rank), line))) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // Whether every position that a planned line's insert tries first is occupied now
+    function automatic bit plan_ready(int i);
+      for (int rank = 0; rank < rank_of(plan[i].line, plan[i].way); rank++) begin
+        if (!is_occupied(line_position(way_at_rank(plan[i].line, rank), plan[i].line))) begin
           return 1'b0;
         end
       end
@@ -706,14 +727,17 @@ package sf_slice_tb_model;
       plan.push_back('{line, way, sharer_count});
       planned[line_position(way, line)] = 1'b1;
       reserved[line] = 1'b1;
+      // Fillers start their own inserts at their way, so that they need no fillers of their own
       for (int i = first; i < plan.size(); i++) begin
-        for (int u = 0; u < plan[i].way; u++) begin
+        for (int rank = 0; rank < rank_of(plan[i].line, plan[i].way); rank++) begin
+          int u;
+          u = way_at_rank(plan[i].line, rank);
           below = line_position(u, plan[i].line);
           if (!filled(below)) begin
             found = 1'b0;
-            for (int attempt = 0; attempt < 400 && !found; attempt++) begin
+            for (int attempt = 0; attempt < 1600 && !found; attempt++) begin
               filler = line_at(u, below[10:0], random_tag(), keys[u]);
-              found = line_fits(filler, u);
+              found = line_fits(filler, u) && insert_start(filler) == u;
             end
             if (!found) begin
               fail("bench: no filler line fits");

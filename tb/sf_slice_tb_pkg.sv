@@ -84,6 +84,26 @@ package sf_slice_tb_pkg;
     return line[10:0] ^ table_hash(way, line[34:11]) ^ key;
   endfunction
 
+  // Bank bit of an index within its way: the parity of the index
+  function automatic logic index_bank(logic [10:0] index);
+    return ^index;
+  endfunction
+
+  // Index of a way's bank, row and slot
+  function automatic logic [10:0] bank_index(logic bank, logic [7:0] row, logic [1:0] slot);
+    return {bank ^ (^{row, slot}), row, slot};
+  endfunction
+
+  // Way that an insert tries first: the XOR of the line's address bit pairs
+  function automatic int insert_start(logic [34:0] line);
+    logic [1:0] way;
+    way = {1'b0, line[34]};
+    for (int i = 0; i < 34; i += 2) begin
+      way = way ^ line[i +: 2];
+    end
+    return int'(way);
+  endfunction
+
   // Line of a given tag that sits at an index of one way
   function automatic logic [34:0] line_at(int way, logic [10:0] index, logic [23:0] tag, logic [10:0] key);
     return {tag, index ^ table_hash(way, tag) ^ key};
