@@ -3,7 +3,8 @@ Plan review
 
 The plan was reviewed against the statement of work before design work began,
 in three passes: ordinary operation, limits and errors, and the budgets. A
-second reading of the plan added R15 to R17. Each row gives the failing case,
+second reading of the plan added R15 to R17, and a review of the bank and
+insert rules against traffic that writes added R18 and R19. Each row gives the failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. A testbench run is named by its plusargs as the sign-off bench
 runs it, and the case label is printed by that run as the case starts. The
@@ -122,9 +123,9 @@ faulty rule and must find its error. A run record is a file under `runs/`.
      - H takes one credit in each way's slot-sized write buffer, returned at
        C by the ways that don't write (rules 3 and 4).
      - `+test=workload`, figure `lookups_per_cycle` (0.9752, at least 0.97).
-       `+test=onebank`, case R11, checks hit updates in one bank against the
-       model and prints the rate without a bound (0.348 lookups a cycle at
-       the lowest).
+       `+test=bandwidth`, case R11, checks hit updates in one bank against
+       the model and fails under 0.33 lookups a cycle, the stated limit of
+       lines chosen to share one bank.
    * - R12
      - Walks take about as long as the rated allocation interval, so the
        allocation queue fills.
@@ -182,3 +183,25 @@ faulty rule and must find its error. A run record is a file under `runs/`.
        +pclk_period_ns=2.5`, case S3. Message model, counterexample
        `messages_binv_order`. Pipeline model, counterexample
        `pipeline_binv_order`.
+   * - R18
+     - After a reset, 200 lines allocated one miss at a time nearly all land
+       in way 0, and 256 consecutive lines share one bank of every way, so a
+       stream of hits that add a sharer leaves their banks no free cycle for
+       the writes, the way write buffers fill and about 0.6 lookups a cycle
+       pass.
+     - high
+     - The bank is the parity of the index, an insert starts at a way given
+       by the address, and each way write buffer has seven entries for its
+       seven credits.
+     - `+test=bandwidth`, cases rate A and rate B, each failing under 0.97
+       lookups a cycle.
+   * - R19
+     - A query a cycle of lines that share one bank of every way keeps every
+       background read out of those banks, so a walk never commits and no
+       eviction notice is taken while the stream lasts.
+     - high
+     - A bank reports a background request that has waited 16 cycles, and
+       stage H then leaves a cycle free, so each bank grants a background
+       request at least once in 20 cycles (Bank write path).
+     - `+test=bandwidth`, cases `starve, walk` (back-invalidation within 400
+       cycles) and `starve, notices` (at least 20 notices in 2,000 cycles).

@@ -45,8 +45,12 @@ zero rows.
 
 Way w places line a at index `idx_w = a[10:0] ^ H_w(a[34:11]) ^ K_w`, where
 `H_w` is a fixed 11 by 24 XOR matrix and `K_w` the 11-bit key register of the
-way. The bank is `idx[10]`, the row `idx[9:2]` and the slot `idx[1:0]`, so
-slot s of a row is bits [64s+63:64s]. Because the tag and the index give back
+way. The bank is the parity of the index (`^idx`), the row `idx[9:2]` and
+the slot `idx[1:0]`, so slot s of a row is bits [64s+63:64s], and row r, slot
+s of bank b holds index `{b ^ ^{r, s}, r, s}`. With the parity as the bank,
+lines that differ in one address bit below bit 11 lie in opposite banks of
+every way, so a run of consecutive lines alternates between the two banks of
+each way rather than reading one of them in every cycle. Because the tag and the index give back
 `a[10:0]`, a walk rebuilds a candidate's full address from its tag and its
 position. The columns of each matrix below are given for tag bits 0 to 23, in
 hexadecimal. Every `H_w` and every `H_w ^ H_v` has full rank, so the lines
@@ -141,7 +145,8 @@ output register is stage R.
    * - G
      - bank channel
      - the lookup wins its bank unless initialization runs, the arbiter gives
-       the other banks to background requests and drives the macro pins
+       the other banks, and every bank in a cycle that H left free, to
+       background requests and drives the macro pins
    * - X
      - bank channel
      - macro output merged slot by slot with the buffered writes into the row
@@ -181,7 +186,7 @@ that passes H completes, because H takes a credit in every queue it can fill.
      - READ_SHARED and READ_UNIQUE
      - at M if the lookup does not allocate, else when a walk takes the entry
    * - Way write buffer, each way
-     - 6
+     - 7
      - one in each of the four ways
      - at C by the ways that do not buffer a write, else when the entry leaves
        the buffer
@@ -264,7 +269,11 @@ occupants `O_w`.
 
 1. If one of the `p_w` is poisoned, the walk ends without a write, because
    every lookup of N is then answered with every bit set.
-2. If some `O_w` is empty, N is written at the lowest such way.
+2. If some `O_w` is empty, N is written at the first such way in the order
+   s, s + 1, s + 2, s + 3 (modulo 4). The starting way s is the XOR of the
+   address's bit pairs, `a[1:0] ^ a[3:2] ^ ... ^ a[33:32] ^ a[34]`, so new
+   lines spread over the four ways of a lightly filled table, and any four
+   consecutive lines from a multiple of four start in four different ways.
 3. Otherwise each occupant's positions in the three other ways are read. A
    position that is one of N's own is skipped. These are the level-two
    candidates.
@@ -291,6 +300,65 @@ to the lookup of stage D, and then alternately to the image queue (a drain or
 a refresh read) and to the oldest background read, with the image queue first
 when it is full. The macro is enabled only in a cycle with an access. The way
 write buffer hands its oldest write to its bank's image queue, one a cycle.
+
+Because the lookup always wins, a stream of lookups that reads one bank in
+every cycle would keep that bank's background requests out for as long as it
+lasts. Each arbiter therefore counts the cycles in which a background request
+waits without a grant, and at 16 it reports the bank as starved to the front
+end. Stage H then passes no lookup for one cycle, which frees every bank two
+cycles later. Any cycle in which H passes nothing frees the banks in the same
+way, so after such a cycle H waits three cycles, the time that the report
+takes to clear, before it leaves another free cycle. A bank with a background
+request waiting therefore grants one at least once in every 20 cycles, so
+every walk and every eviction notice finishes in a bounded time whatever the
+lookups read. The report needs 16 busy cycles in a row, which random traffic
+almost never gives, so it costs the workload nothing measurable.
+
+Throughput
+----------
+
+The slice accepts a lookup a cycle unless stage H stalls. H stalls for the
+ordering rules, for a credit, or for a free cycle that a starved bank needs.
+At one lookup a cycle, five lookups hold a way-buffer credit between H and C,
+so the seventh entry of each way write buffer leaves a credit for one buffered
+write before H stalls. A hit that changes its entry needs a cycle in which no
+lookup reads its bank, and a lookup reads one bank of every way, so each bank
+is free in about half the cycles. Hits that write spread over the eight banks
+then need about one free cycle in eight of each bank, which leaves room.
+
+The testbench measures these rates. Each run named here fails under its
+bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Bound, lookups a cycle
+     - Testbench run, case
+   * - Workload: a filter at least 90% full, W allocating misses in 32
+       lookups, a notice every 16 cycles
+     - at least 0.97
+     - `+test=workload`
+   * - 200 random lines allocated one at a time from empty, then a hit that
+       changes its entry every cycle, no line twice in 16 lookups
+     - at least 0.97
+     - `+test=bandwidth`, cases rate A
+   * - 256 consecutive lines from a multiple of 1,024, allocated one at a
+       time, then READ_SHARED or READ_UNIQUE of each in turn, three times over,
+       every hit changing its entry
+     - at least 0.97
+     - `+test=bandwidth`, cases rate B
+   * - Lines chosen by their positions so that every hit that changes its
+       entry writes one bank
+     - at least 0.33. Every lookup then reads that bank, so its writes get
+       only the cycles that H leaves free, and about one lookup in three
+       passes
+     - `+test=bandwidth`, case R11
+   * - A query a cycle of lines chosen so that every lookup reads the banks
+       of a walk's whole neighbourhood, then a notice offered every cycle
+     - the walk's back-invalidation within 400 cycles, and at least 20
+       notices taken in 2,000 cycles
+     - `+test=bandwidth`, cases starve
 
 Size and walk contexts
 ----------------------
@@ -503,7 +571,7 @@ Mutants
 
 The sign-off's mutant check draws 30 mutants from the whole RTL and 20 from
 its control logic. In the release 1.3 run four survived (24, 31, 92 and 100
-of the draw). The `+test=onebank` run now ends with the case `held bank`,
+of the draw). The `+test=bandwidth` run ends with the case `held bank`,
 which catches mutant 100. In it walk 1 chooses a free candidate while its
 level-two read of bank 2 still waits behind queries that hold that bank, and
 bank 2 then gets one free cycle in which the read's credit returns just as
