@@ -298,6 +298,11 @@ When several reads report errors in one cycle, CORRECTED and UNCORRECTABLE
 count each of them. A single-bit error is corrected on every read of the entry
 and counted each time, until the entry is written again.
 
+A write to CORRECTED, UNCORRECTABLE or ERROR_LOG clears the byte lanes that
+`pstrb` selects, whatever the written data. VALID and UNCORRECTABLE of
+ERROR_LOG are in lane 3, so the log takes a new error only after a write with
+`pstrb[3]` high.
+
 Resets
 ------
 

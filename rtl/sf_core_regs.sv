@@ -86,11 +86,16 @@ module sf_core_regs (
   logic response_clk;
   logic [31:0] corrected;
   logic [31:0] uncorrectable;
+  logic [31:0] corrected_kept;
+  logic [31:0] uncorrectable_kept;
   logic [32:0] corrected_sum;
   logic [32:0] uncorrectable_sum;
+  logic log_clear;
   logic log_valid;
+  logic log_valid_kept;
   logic log_uncorrectable;
   logic [12:0] log_position;
+  logic [12:0] log_position_cleared;
 
   // Merge the written byte lanes into a register value
   function automatic logic [31:0] merge_lanes(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
@@ -289,15 +294,17 @@ module sf_core_regs (
   end
 
   // Count errors with saturation
-  // Reports of the cycle in which software clears a counter are counted after the clear, so none is lost.
-  assign corrected_sum = {1'b0, corrected} + 33'(corrected_count_reg);
-  assign uncorrectable_sum = {1'b0, uncorrectable} + 33'(uncorrectable_count_reg);
+  // A clearing write zeroes the byte lanes that its strobe selects. Reports of the same cycle are counted after the
+  // clear, so none is lost.
+  assign corrected_kept = (write_accepted && select_corrected) ? merge_lanes(corrected, '0, access_strobe) : corrected;
+  assign uncorrectable_kept = (write_accepted && select_uncorrectable) ? merge_lanes(uncorrectable, '0, access_strobe)
+                                                                       : uncorrectable;
+  assign corrected_sum = {1'b0, corrected_kept} + 33'(corrected_count_reg);
+  assign uncorrectable_sum = {1'b0, uncorrectable_kept} + 33'(uncorrectable_count_reg);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       corrected <= '0;
-    end else if (write_accepted && select_corrected) begin
-      corrected <= 32'(corrected_count_reg);
     end else if (corrected_sum[32]) begin
       corrected <= '1;
     end else begin
@@ -308,8 +315,6 @@ module sf_core_regs (
   always_ff @(posedge clk) begin
     if (reset) begin
       uncorrectable <= '0;
-    end else if (write_accepted && select_uncorrectable) begin
-      uncorrectable <= 32'(uncorrectable_count_reg);
     end else if (uncorrectable_sum[32]) begin
       uncorrectable <= '1;
     end else begin
@@ -317,21 +322,27 @@ module sf_core_regs (
     end
   end
 
-  // Log the first error since the last clear
+  // Log the first error since VALID was last cleared
+  // VALID and UNCORRECTABLE sit in lane 3 and the position in lanes 1 and 0, so a write without lane 3 clears
+  // position bits and keeps the entry valid.
+  assign log_clear = write_accepted && select_error_log;
+  assign log_valid_kept = log_valid && !(log_clear && access_strobe[3]);
+  assign log_position_cleared = 13'(merge_lanes(32'(log_position), '0, access_strobe));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       log_valid <= 1'b0;
-    end else if (write_accepted && select_error_log) begin
-      log_valid <= report_valid_reg;
-    end else if (report_valid_reg) begin
-      log_valid <= 1'b1;
+    end else begin
+      log_valid <= log_valid_kept || report_valid_reg;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (report_valid_reg && (!log_valid || (write_accepted && select_error_log))) begin
+    if (report_valid_reg && !log_valid_kept) begin
       log_uncorrectable <= report_uncorrectable_reg;
       log_position <= report_position_reg;
+    end else if (log_clear) begin
+      log_position <= log_position_cleared;
     end
   end
 

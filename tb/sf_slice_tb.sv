@@ -2513,6 +2513,7 @@ module sf_slice_tb;
     if (lookup_records[id].hit) begin
       fail("after INIT: the poisoned line still hits");
     end
+    lane_clear_case();
 
     // R6: each level-two candidate poisoned in turn is passed over
     fresh_table("R6 poisoned candidates");
@@ -2527,6 +2528,83 @@ module sf_slice_tb;
     end
     reinitialize("R6 poisoned candidates");
     poisoned_level_one_case();
+  endtask
+
+  // Clearing writes of CORRECTED, UNCORRECTABLE and ERROR_LOG act only on the byte lanes that PSTRB selects. The first
+  // error is logged at way 0, index 0x3BE, so that ERROR_LOG reads 0x800003BE.
+  task automatic lane_clear_case();
+    string name;
+    logic [34:0] corrected_line;
+    logic [34:0] poisoned_line;
+    logic [12:0] corrected_at;
+    logic [12:0] poisoned_at;
+    logic [11:0] clearing[3] = '{REG_CORRECTED, REG_UNCORRECTABLE, REG_ERROR_LOG};
+    logic [31:0] loaded[3] = '{32'h0000_010F, 32'h0000_010F, 32'h8000_03BE};
+    logic [31:0] cleared[3] = '{32'h0000_0100, 32'h0000_0100, 32'h8000_0300};
+    name = "lane clears";
+    note("case error registers: clearing writes change only the byte lanes that PSTRB selects");
+
+    // Place a line at way 0, index 0x3BE, and another at a way-0 index of its own
+    model.clear_plan();
+    corrected_at = model.position(0, 11'h3BE);
+    corrected_line = model.plan_at(corrected_at, 3);
+    do begin
+      poisoned_at = model.position(0, model.random32()[10:0]);
+    end while (model.filled(poisoned_at));
+    poisoned_line = model.plan_at(poisoned_at, 3);
+    build_plan(name);
+    clear_error_registers();
+
+    // Flip one code bit of the first entry with a notice's write, then read it 0x10F times
+    arm_injection(64'h1 << model.random_below(64), 1);
+    evict(model.member_module(model.holders_of(corrected_line)), corrected_line);
+    wait_quiet(name);
+    for (int i = 0; i < 'h10F; i++) begin
+      void'(lookup(QUERY, model.random_module(), corrected_line));
+    end
+    wait_quiet(name);
+
+    // Poison the second entry the same way and read it 0x10F times
+    arm_injection(64'h0000_0300_0000_0000, 2);
+    evict(model.member_module(model.holders_of(poisoned_line)), poisoned_line);
+    wait_quiet(name);
+    for (int i = 0; i < 'h10F; i++) begin
+      void'(lookup(QUERY, model.random_module(), poisoned_line));
+    end
+    expect_counters(name, 1'b1);
+
+    // Write each register with no lane, then with lane 0
+    foreach (clearing[i]) begin
+      reg_expect(clearing[i], loaded[i], $sformatf("%s, before any write", name));
+      reg_write_strobe(clearing[i], 32'hFFFF_FFFF, 4'b0000);
+      reg_expect(clearing[i], loaded[i], $sformatf("%s, after a write with PSTRB 0000", name));
+      reg_write_strobe(clearing[i], 32'hFFFF_FFFF, 4'b0001);
+      reg_expect(clearing[i], cleared[i], $sformatf("%s, after a write with PSTRB 0001", name));
+    end
+
+    // Clear the upper lanes; the log keeps VALID until lane 3 is written
+    reg_write_strobe(REG_CORRECTED, 32'h0, 4'b1100);
+    reg_expect(REG_CORRECTED, 32'h0000_0100, {name, ", CORRECTED after PSTRB 1100"});
+    reg_write_strobe(REG_CORRECTED, 32'h0, 4'b0010);
+    reg_expect(REG_CORRECTED, 32'h0, {name, ", CORRECTED after PSTRB 0010"});
+    reg_write_strobe(REG_UNCORRECTABLE, 32'h0, 4'b1010);
+    reg_expect(REG_UNCORRECTABLE, 32'h0, {name, ", UNCORRECTABLE after PSTRB 1010"});
+    reg_write_strobe(REG_ERROR_LOG, 32'h0, 4'b0110);
+    reg_expect(REG_ERROR_LOG, 32'h8000_0000, {name, ", ERROR_LOG after PSTRB 0110"});
+
+    // A new error is logged only after VALID is cleared
+    model.expected_corrected = 0;
+    model.expected_uncorrectable = 0;
+    void'(lookup(QUERY, model.random_module(), poisoned_line));
+    expect_counters({name, ", VALID kept"}, 1'b1);
+    reg_expect(REG_ERROR_LOG, 32'h8000_0000, {name, ", an error while VALID is kept"});
+    reg_write_strobe(REG_ERROR_LOG, 32'h0, 4'b1000);
+    reg_expect(REG_ERROR_LOG, 32'h0, {name, ", ERROR_LOG after PSTRB 1000"});
+    void'(lookup(QUERY, model.random_module(), poisoned_line));
+    void'(lookup(QUERY, model.random_module(), corrected_line));
+    expect_counters({name, ", VALID cleared"}, 1'b1);
+    reg_expect(REG_ERROR_LOG, {1'b1, 1'b1, 17'h0, poisoned_at}, {name, ", first error after VALID was cleared"});
+    clear_error_registers();
   endtask
 
   // R6: a notice poisons a level-one position after the miss has read it and before the walk reads it again under its
