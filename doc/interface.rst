@@ -328,11 +328,14 @@ asynchronously to either clock. Each clock must run while its reset is low.
        A core register access that had already begun completes, but its
        answer is dropped. Core registers and traffic are not affected.
 
-Initialization takes 256 cycles of `clk` after the reset synchronizer releases
-the core domain. While `rst_n` is low, and until initialization ends, both
-request ports are not ready and every output valid is low. An APB transfer that
-is waiting for the core when `rst_n` falls ends with `pslverr`, and any new
-transfer ends with `pslverr` until initialization has finished.
+The reset synchronizer asserts the core reset on the second rising edge of
+`clk` after `rst_n` falls. A request that either port accepts on the first two
+edges is dropped with no response. From the third edge until initialization
+ends, both request ports are not ready, and from the fourth every output valid
+is low. Initialization takes 256 cycles of `clk` after the reset synchronizer
+releases the core domain. An APB transfer that is waiting for the core when
+`rst_n` falls ends with `pslverr`, and any new transfer ends with `pslverr`
+until initialization has finished.
 
 The APB completer opens a transfer in any cycle with PSEL high while none is
 open, so an access that starts in the first `pclk` cycle after `presetn` rises

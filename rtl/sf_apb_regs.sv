@@ -50,7 +50,8 @@ module sf_apb_regs (
     .clk(pclk),
     .reset_n(presetn),
     .test_mode(test_mode),
-    .reset(apb_reset)
+    .reset(apb_reset),
+    .early_reset()
   );
 
   // Serve APB transfers

@@ -57,6 +57,8 @@ module sf_slice (
   localparam int unsigned REQUESTERS = CONTEXTS + 1;
 
   logic reset;
+  logic early_reset;
+  logic port_enable;
 
   // Configuration and status
   logic cfg_enable;
@@ -221,8 +223,14 @@ module sf_slice (
     .clk(clk),
     .reset_n(rst_n),
     .test_mode(test_mode),
-    .reset(reset)
+    .reset(reset),
+    .early_reset(early_reset)
   );
+
+  // Close the request ports one cycle ahead of the core reset
+  // The ready flops load early_reset on the edge that asserts reset, so both ports are low from the first edge at which
+  // the core logic is held in reset.
+  assign port_enable = cfg_enable & ~early_reset;
 
   // Register block
   sf_apb_regs u_regs (
@@ -264,7 +272,7 @@ module sf_slice (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .enable(cfg_enable),
+    .enable(port_enable),
     .init_start(init_start),
     .init_active(init_active),
     .init_row(init_row),
@@ -450,7 +458,7 @@ module sf_slice (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .enable(cfg_enable),
+    .enable(port_enable),
     .init_active(init_active),
     .keys(cfg_keys),
     .evt_valid(evt_valid),

@@ -3234,6 +3234,113 @@ module sf_slice_tb;
     return model.readers_of(line);
   endfunction
 
+  // rst_n falls between the clk edges c0 and c1 while both request ports are offered a new request in every cycle. The
+  // core logic is in reset from c3, so both ports must be ready at c1 and c2 and at no edge after. The requests taken at
+  // c1 and c2 are dropped by the reset and must get no response.
+  task automatic reset_window_case();
+    string name;
+    longint unsigned first_id;
+    longint unsigned first_edge;
+    longint unsigned lookups_before;
+    longint unsigned notices_before;
+    logic [6:1] lkp_ready_at;
+    logic [6:1] evt_ready_at;
+    logic [6:1] lkp_valid_at;
+    logic [6:1] evt_valid_at;
+    logic [6:1] output_valid_at;
+    int lookups_taken[6:1];
+    int notices_taken[6:1];
+    int dropped;
+    name = "rst_n window";
+    note("case rst_n window: lookups and notices offered in every cycle as rst_n falls, readies checked at each edge");
+
+    // Stream queries of empty lines, then start the notices at c0
+    first_id = lookup_ids;
+    for (int i = 0; i < 40; i++) begin
+      void'(lookup(QUERY, model.random_module(), model.free_line()));
+    end
+    cycles(20);
+    @(posedge clk);
+    for (int i = 0; i < 12; i++) begin
+      evict(model.random_module(), model.free_line());
+    end
+    @(posedge clk);
+
+    // Pull rst_n low after c0 and note what each edge takes
+    #(period_ns * (0.05 + 0.0004 * real'(model.random_below(1000))));
+    rst_n = 1'b0;
+    first_edge = cycle + 1;
+    fork
+      begin
+        hold_core_reset(48, 4);
+        end_core_reset();
+      end
+      begin
+        for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+          lookups_before = lookups_accepted;
+          notices_before = evictions_accepted;
+          @(negedge clk);
+          #(period_ns * 0.1);
+          lkp_ready_at[edge_number] = lkp_ready;
+          evt_ready_at[edge_number] = evt_ready;
+          lkp_valid_at[edge_number] = lkp_valid;
+          evt_valid_at[edge_number] = evt_valid;
+          output_valid_at[edge_number] = rsp_valid | binv_valid;
+          lookups_taken[edge_number] = int'(lookups_accepted - lookups_before);
+          notices_taken[edge_number] = int'(evictions_accepted - notices_before);
+        end
+        ports_held = 1'b1;
+        reset_holds_ready = 1'b1;
+        rsp_ready = 1'b0;
+        binv_ready = 1'b0;
+        core_state_reset();
+      end
+    join
+
+    // Judge the readies and the transfers at c1 to c6
+    for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+      note($sformatf("%s: c%0d lkp_valid %b lkp_ready %b evt_valid %b evt_ready %b, took %0d lookups and %0d notices, %s",
+                     name, edge_number, lkp_valid_at[edge_number], lkp_ready_at[edge_number], evt_valid_at[edge_number],
+                     evt_ready_at[edge_number], lookups_taken[edge_number], notices_taken[edge_number],
+                     output_valid_at[edge_number] ? string'("an output valid high") : string'("output valids low")));
+    end
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      if (lkp_valid_at[edge_number] !== 1'b1 || evt_valid_at[edge_number] !== 1'b1) begin
+        fail($sformatf("bench: %s: a request port not offered a request at c%0d", name, edge_number));
+      end
+    end
+    for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+      if (lkp_ready_at[edge_number] !== 1'(edge_number <= 2) || evt_ready_at[edge_number] !== 1'(edge_number <= 2)) begin
+        fail($sformatf("%s: lkp_ready %b evt_ready %b at c%0d, expected %b with the core reset asserted from c2", name,
+                       lkp_ready_at[edge_number], evt_ready_at[edge_number], edge_number, 1'(edge_number <= 2)));
+      end
+      if (edge_number >= 4 && output_valid_at[edge_number] !== 1'b0) begin
+        fail($sformatf("%s: an output valid is high at c%0d, with the core reset asserted from c2", name, edge_number));
+      end
+    end
+
+    // Wait out the reset and initialization with no lookup outstanding, so that any late response fails
+    wait_core_ready(name);
+    cycles(100);
+    dropped = 0;
+    for (longint unsigned id = first_id; id < lookup_ids; id++) begin
+      if (lookup_records[id].accepted && lookup_records[id].accept_cycle >= first_edge) begin
+        if (lookup_records[id].responded) begin
+          fail($sformatf("%s: %s got a response", name, describe(id)));
+        end
+        dropped++;
+      end
+    end
+    if (dropped != 2) begin
+      fail($sformatf("%s: %0d lookups taken from c1 on, expected the two of c1 and c2", name, dropped));
+    end
+    begin
+      int refused;
+      wait_registers(name, refused);
+    end
+    note($sformatf("%s: the lookups taken at c1 and c2 got no response", name));
+  endtask
+
   // Resets in traffic, at their minimum length, together, and across an APB transfer
   task automatic test_resets();
     logic [34:0] pool[$];
@@ -3291,6 +3398,7 @@ module sf_slice_tb;
     wait_lookup(id, "R9");
     wait_registers("R9", refused);
     reinitialize("R9");
+    reset_window_case();
 
     // rst_n alone at its minimum while walks hold back-invalidations and responses wait, with every core register away
     // from its reset value
