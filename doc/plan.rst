@@ -422,6 +422,15 @@ for the two synchronizer stages and the output flop.
        request from before the reset arrives, that every core register reads
        its reset value and old lines miss, and that later traffic matches the
        model.
+   * - Requests as `rst_n` falls
+     - `+test=resets +power_up=staged +verilator+rand+reset+2`, case `rst_n
+       window`
+     - A new lookup and a new notice in every cycle, with both result readies
+       high, while `rst_n` falls between two `clk` edges and is held at its
+       minimum. Both request ports must be ready on the first two edges after
+       the fall and on no later one, every output valid must be low from the
+       fourth, and the lookups taken on the first two edges must get no
+       response.
    * - `presetn` alone in mid-traffic
      - `+test=resets +power_up=staged +verilator+rand+reset+2`, cases
        `presetn alone in mid-traffic` and `presetn sweep`
@@ -485,9 +494,9 @@ for the two synchronizer stages and the output flop.
        landed or not and the next read is served.
 
 In the run of `+test=resets +power_up=staged +verilator+rand+reset+2` (seed
-1), 14 of the 100 offsets of the `rst_n` sweep ended with PSLVERR and 86 were
-answered. Of the 100 offsets of the sweep with both resets, 43 transfers were
-abandoned and 57 answered. The write of the `presetn` sweep reached the core
+1), 13 of the 100 offsets of the `rst_n` sweep ended with PSLVERR and 87 were
+answered. Of the 100 offsets of the sweep with both resets, 44 transfers were
+abandoned and 56 answered. The write of the `presetn` sweep reached the core
 at each of its 9 offsets.
 
 Some cases are not covered. The `pclk` term of the `rst_n` minimum never
