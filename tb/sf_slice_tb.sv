@@ -2528,6 +2528,7 @@ module sf_slice_tb;
     if (lookup_records[id].hit) begin
       fail("after INIT: the poisoned line still hits");
     end
+    lane_clear_case();
 
     // R6: each level-two candidate poisoned in turn is passed over
     fresh_table("R6 poisoned candidates");
@@ -2542,6 +2543,83 @@ module sf_slice_tb;
     end
     reinitialize("R6 poisoned candidates");
     poisoned_level_one_case();
+  endtask
+
+  // Clearing writes of CORRECTED, UNCORRECTABLE and ERROR_LOG act only on the byte lanes that PSTRB selects. The first
+  // error is logged at way 0, index 0x3BE, so that ERROR_LOG reads 0x800003BE.
+  task automatic lane_clear_case();
+    string name;
+    logic [34:0] corrected_line;
+    logic [34:0] poisoned_line;
+    logic [12:0] corrected_at;
+    logic [12:0] poisoned_at;
+    logic [11:0] clearing[3] = '{REG_CORRECTED, REG_UNCORRECTABLE, REG_ERROR_LOG};
+    logic [31:0] loaded[3] = '{32'h0000_010F, 32'h0000_010F, 32'h8000_03BE};
+    logic [31:0] cleared[3] = '{32'h0000_0100, 32'h0000_0100, 32'h8000_0300};
+    name = "lane clears";
+    note("case error registers: clearing writes change only the byte lanes that PSTRB selects");
+
+    // Place a line at way 0, index 0x3BE, and another at a way-0 index of its own
+    model.clear_plan();
+    corrected_at = model.position(0, 11'h3BE);
+    corrected_line = model.plan_at(corrected_at, 3);
+    do begin
+      poisoned_at = model.position(0, model.random32()[10:0]);
+    end while (model.filled(poisoned_at));
+    poisoned_line = model.plan_at(poisoned_at, 3);
+    build_plan(name);
+    clear_error_registers();
+
+    // Flip one code bit of the first entry with a notice's write, then read it 0x10F times
+    arm_injection(64'h1 << model.random_below(64), 1);
+    evict(model.member_module(model.holders_of(corrected_line)), corrected_line);
+    wait_quiet(name);
+    for (int i = 0; i < 'h10F; i++) begin
+      void'(lookup(QUERY, model.random_module(), corrected_line));
+    end
+    wait_quiet(name);
+
+    // Poison the second entry the same way and read it 0x10F times
+    arm_injection(64'h0000_0300_0000_0000, 2);
+    evict(model.member_module(model.holders_of(poisoned_line)), poisoned_line);
+    wait_quiet(name);
+    for (int i = 0; i < 'h10F; i++) begin
+      void'(lookup(QUERY, model.random_module(), poisoned_line));
+    end
+    expect_counters(name, 1'b1);
+
+    // Write each register with no lane, then with lane 0
+    foreach (clearing[i]) begin
+      reg_expect(clearing[i], loaded[i], $sformatf("%s, before any write", name));
+      reg_write_strobe(clearing[i], 32'hFFFF_FFFF, 4'b0000);
+      reg_expect(clearing[i], loaded[i], $sformatf("%s, after a write with PSTRB 0000", name));
+      reg_write_strobe(clearing[i], 32'hFFFF_FFFF, 4'b0001);
+      reg_expect(clearing[i], cleared[i], $sformatf("%s, after a write with PSTRB 0001", name));
+    end
+
+    // Clear the upper lanes; the log keeps VALID until lane 3 is written
+    reg_write_strobe(REG_CORRECTED, 32'h0, 4'b1100);
+    reg_expect(REG_CORRECTED, 32'h0000_0100, {name, ", CORRECTED after PSTRB 1100"});
+    reg_write_strobe(REG_CORRECTED, 32'h0, 4'b0010);
+    reg_expect(REG_CORRECTED, 32'h0, {name, ", CORRECTED after PSTRB 0010"});
+    reg_write_strobe(REG_UNCORRECTABLE, 32'h0, 4'b1010);
+    reg_expect(REG_UNCORRECTABLE, 32'h0, {name, ", UNCORRECTABLE after PSTRB 1010"});
+    reg_write_strobe(REG_ERROR_LOG, 32'h0, 4'b0110);
+    reg_expect(REG_ERROR_LOG, 32'h8000_0000, {name, ", ERROR_LOG after PSTRB 0110"});
+
+    // A new error is logged only after VALID is cleared
+    model.expected_corrected = 0;
+    model.expected_uncorrectable = 0;
+    void'(lookup(QUERY, model.random_module(), poisoned_line));
+    expect_counters({name, ", VALID kept"}, 1'b1);
+    reg_expect(REG_ERROR_LOG, 32'h8000_0000, {name, ", an error while VALID is kept"});
+    reg_write_strobe(REG_ERROR_LOG, 32'h0, 4'b1000);
+    reg_expect(REG_ERROR_LOG, 32'h0, {name, ", ERROR_LOG after PSTRB 1000"});
+    void'(lookup(QUERY, model.random_module(), poisoned_line));
+    void'(lookup(QUERY, model.random_module(), corrected_line));
+    expect_counters({name, ", VALID cleared"}, 1'b1);
+    reg_expect(REG_ERROR_LOG, {1'b1, 1'b1, 17'h0, poisoned_at}, {name, ", first error after VALID was cleared"});
+    clear_error_registers();
   endtask
 
   // R6: a notice poisons a level-one position after the miss has read it and before the walk reads it again under its
@@ -3179,6 +3257,113 @@ module sf_slice_tb;
     return model.readers_of(line);
   endfunction
 
+  // rst_n falls between the clk edges c0 and c1 while both request ports are offered a new request in every cycle. The
+  // core logic is in reset from c3, so both ports must be ready at c1 and c2 and at no edge after. The requests taken at
+  // c1 and c2 are dropped by the reset and must get no response.
+  task automatic reset_window_case();
+    string name;
+    longint unsigned first_id;
+    longint unsigned first_edge;
+    longint unsigned lookups_before;
+    longint unsigned notices_before;
+    logic [6:1] lkp_ready_at;
+    logic [6:1] evt_ready_at;
+    logic [6:1] lkp_valid_at;
+    logic [6:1] evt_valid_at;
+    logic [6:1] output_valid_at;
+    int lookups_taken[6:1];
+    int notices_taken[6:1];
+    int dropped;
+    name = "rst_n window";
+    note("case rst_n window: lookups and notices offered in every cycle as rst_n falls, readies checked at each edge");
+
+    // Stream queries of empty lines, then start the notices at c0
+    first_id = lookup_ids;
+    for (int i = 0; i < 40; i++) begin
+      void'(lookup(QUERY, model.random_module(), model.free_line()));
+    end
+    cycles(20);
+    @(posedge clk);
+    for (int i = 0; i < 12; i++) begin
+      evict(model.random_module(), model.free_line());
+    end
+    @(posedge clk);
+
+    // Pull rst_n low after c0 and note what each edge takes
+    #(period_ns * (0.05 + 0.0004 * real'(model.random_below(1000))));
+    rst_n = 1'b0;
+    first_edge = cycle + 1;
+    fork
+      begin
+        hold_core_reset(48, 4);
+        end_core_reset();
+      end
+      begin
+        for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+          lookups_before = lookups_accepted;
+          notices_before = evictions_accepted;
+          @(negedge clk);
+          #(period_ns * 0.1);
+          lkp_ready_at[edge_number] = lkp_ready;
+          evt_ready_at[edge_number] = evt_ready;
+          lkp_valid_at[edge_number] = lkp_valid;
+          evt_valid_at[edge_number] = evt_valid;
+          output_valid_at[edge_number] = rsp_valid | binv_valid;
+          lookups_taken[edge_number] = int'(lookups_accepted - lookups_before);
+          notices_taken[edge_number] = int'(evictions_accepted - notices_before);
+        end
+        ports_held = 1'b1;
+        reset_holds_ready = 1'b1;
+        rsp_ready = 1'b0;
+        binv_ready = 1'b0;
+        core_state_reset();
+      end
+    join
+
+    // Judge the readies and the transfers at c1 to c6
+    for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+      note($sformatf("%s: c%0d lkp_valid %b lkp_ready %b evt_valid %b evt_ready %b, took %0d lookups and %0d notices, %s",
+                     name, edge_number, lkp_valid_at[edge_number], lkp_ready_at[edge_number], evt_valid_at[edge_number],
+                     evt_ready_at[edge_number], lookups_taken[edge_number], notices_taken[edge_number],
+                     output_valid_at[edge_number] ? string'("an output valid high") : string'("output valids low")));
+    end
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      if (lkp_valid_at[edge_number] !== 1'b1 || evt_valid_at[edge_number] !== 1'b1) begin
+        fail($sformatf("bench: %s: a request port not offered a request at c%0d", name, edge_number));
+      end
+    end
+    for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+      if (lkp_ready_at[edge_number] !== 1'(edge_number <= 2) || evt_ready_at[edge_number] !== 1'(edge_number <= 2)) begin
+        fail($sformatf("%s: lkp_ready %b evt_ready %b at c%0d, expected %b with the core reset asserted from c2", name,
+                       lkp_ready_at[edge_number], evt_ready_at[edge_number], edge_number, 1'(edge_number <= 2)));
+      end
+      if (edge_number >= 4 && output_valid_at[edge_number] !== 1'b0) begin
+        fail($sformatf("%s: an output valid is high at c%0d, with the core reset asserted from c2", name, edge_number));
+      end
+    end
+
+    // Wait out the reset and initialization with no lookup outstanding, so that any late response fails
+    wait_core_ready(name);
+    cycles(100);
+    dropped = 0;
+    for (longint unsigned id = first_id; id < lookup_ids; id++) begin
+      if (lookup_records[id].accepted && lookup_records[id].accept_cycle >= first_edge) begin
+        if (lookup_records[id].responded) begin
+          fail($sformatf("%s: %s got a response", name, describe(id)));
+        end
+        dropped++;
+      end
+    end
+    if (dropped != 2) begin
+      fail($sformatf("%s: %0d lookups taken from c1 on, expected the two of c1 and c2", name, dropped));
+    end
+    begin
+      int refused;
+      wait_registers(name, refused);
+    end
+    note($sformatf("%s: the lookups taken at c1 and c2 got no response", name));
+  endtask
+
   // Resets in traffic, at their minimum length, together, and across an APB transfer
   // A lookup whose hit changes its entry: a module that is not yet a sharer, or a READ_UNIQUE once every module is
   function automatic longint unsigned changing_lookup(logic [34:0] line, bit unique_op);
@@ -3540,6 +3725,7 @@ module sf_slice_tb;
     wait_lookup(id, "R9");
     wait_registers("R9", refused);
     reinitialize("R9");
+    reset_window_case();
 
     // rst_n alone at its minimum while walks hold back-invalidations and responses wait, with every core register away
     // from its reset value
