@@ -23,7 +23,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M5 straps every 2.7 um, so that no cell is more than 1.35 um of rail from a via stack to M5
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# M7 straps every 2.16 um for each net, because the supply enters only at their north and south ends and M7 carries
+# nearly all of the current along the core's height
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
