@@ -97,11 +97,14 @@ def main():
     parser.add_argument("database", help="database with the power grid, such as pdn/pdn.odb")
     parser.add_argument("--config", default="signoff/sf_slice.toml")
     parser.add_argument("--check", action="store_true", help="fail if the configuration's list differs")
-    parser.add_argument("--vsrc", help="also write VDD.vsrc and VSS.vsrc for analyze_power_grid into this folder")
+    parser.add_argument("--vsrc", help="write VDD.vsrc and VSS.vsrc for analyze_power_grid into this folder instead")
     parser.add_argument("--volts", type=float, default=0.7)
     args = parser.parse_args()
 
     points = feed_points(load(args.database))
+    if args.vsrc:
+        write_vsrc(points, args.vsrc, args.volts)
+        return 0
     with open(args.config) as file:
         text = file.read()
     updated = replace_table(text, power_table(points))
@@ -116,8 +119,6 @@ def main():
         print(f"Wrote the feed points into {args.config}", flush=True)
     else:
         print(f"{args.config} already holds these feed points", flush=True)
-    if args.vsrc:
-        write_vsrc(points, args.vsrc, args.volts)
     return 0
 
 
