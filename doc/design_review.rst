@@ -191,8 +191,8 @@ faulty rule and must find its error. A run record is a file under `runs/`.
        pass.
      - high
      - The bank is the parity of the index, an insert starts at a way given
-       by the address, and each way write buffer has seven entries for its
-       seven credits.
+       by the address, and an image queue entry that drains can take a new
+       write in the same cycle (ordering rule 4).
      - `+test=bandwidth`, cases rate A and rate B, each failing under 0.97
        lookups a cycle.
    * - R19

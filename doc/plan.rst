@@ -186,7 +186,7 @@ that passes H completes, because H takes a credit in every queue it can fill.
      - READ_SHARED and READ_UNIQUE
      - at M if the lookup does not allocate, else when a walk takes the entry
    * - Way write buffer, each way
-     - 7
+     - 6
      - one in each of the four ways
      - at C by the ways that do not buffer a write, else when the entry leaves
        the buffer
@@ -221,7 +221,8 @@ passed M once its response and any allocation are queued.
 4. Each bank's image queue keeps up to two full-row images with a dirty mask a
    slot, and one entry a row at most. A write to a row already queued merges
    into that entry, unless the entry is being written to the macro in that
-   cycle. Every read of the bank takes, for each slot of the row, the youngest
+   cycle. An entry that is written to the macro in a cycle can take a new
+   write in that same cycle. Every read of the bank takes, for each slot of the row, the youngest
    of the way write buffer's writes, the image queue's dirty slot and the
    macro output. An entry made from a way-buffer write has no image, and a
    refresh read fills its clean slots from the macro before it drains. A read
@@ -320,11 +321,13 @@ Throughput
 The slice accepts a lookup a cycle unless stage H stalls. H stalls for the
 ordering rules, for a credit, or for a free cycle that a starved bank needs.
 At one lookup a cycle, five lookups hold a way-buffer credit between H and C,
-so the seventh entry of each way write buffer leaves a credit for one buffered
-write before H stalls. A hit that changes its entry needs a cycle in which no
-lookup reads its bank, and a lookup reads one bank of every way, so each bank
-is free in about half the cycles. Hits that write spread over the eight banks
-then need about one free cycle in eight of each bank, which leaves room.
+so a single write that waits in any way write buffer stalls H. Such a write
+comes from a hit that finds its bank's image queue full, which the queue's
+reuse of an entry in the cycle that it drains keeps rare. A hit that changes
+its entry needs a cycle in which no lookup reads its bank, and a lookup reads
+one bank of every way, so each bank is free in about half the cycles. Hits
+that write spread over the eight banks then need about one free cycle in
+eight of each bank, which leaves room.
 
 The testbench measures these rates. Each run named here fails under its
 bound.

@@ -51,6 +51,14 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {floor(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {floor($core_height * $aspect / $site_width) * $site_width}]
 set margin [expr {2 * $site_width}]
+
+# Keep the die within the outline of the specification, which was sized from the RTL at its freeze. Logic added
+# since then raises the utilization above 52% rather than the die area.
+set die_limit 72500.0
+while {($core_width + 2 * $margin) * ($core_height + 2 * $row_height) > $die_limit} {
+  set core_height [expr {$core_height - $row_height}]
+  set core_width [expr {floor($core_height * $aspect / $site_width) * $site_width}]
+}
 set core_left $margin
 set core_bottom [expr {1 * $row_height}]
 set core_right [expr {$core_left + $core_width}]

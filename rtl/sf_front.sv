@@ -267,7 +267,7 @@ module sf_front (
       response_credit <= 5'd16;
       alloc_credit <= 4'd8;
       for (int way = 0; way < 4; way++) begin
-        way_credit[way] <= 4'd7;
+        way_credit[way] <= 4'd6;
       end
     end else begin
       response_credit <= response_credit - 5'(pass) + 5'(response_transfer);

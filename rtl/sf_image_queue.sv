@@ -93,11 +93,12 @@ module sf_image_queue (
     assign fill[entry] = fill_valid & (fill_entry == entry);
   end
 
-  assign hit_ready = (|hit_merge) | ~(&valid);
+  // An entry that drains in this cycle can take a new row in the same cycle
+  assign hit_ready = (|hit_merge) | ~(&valid) | (|drain);
 
   // Hold the head while a refresh fills, so that every slot loads from one
   // shared source: the write code in its slot, the row image elsewhere
-  assign head_take = head_valid & ~fill_valid & ((|head_merge) | ~(&valid));
+  assign head_take = head_valid & ~fill_valid & ((|head_merge) | ~(&valid) | (|drain));
 
   // Take the head or the hit. They never meet, because the way buffer offers a
   // head only while it holds a write of this bank, and the hit then waits there.
@@ -111,8 +112,8 @@ module sf_image_queue (
     assign merge_write[entry] = write_valid & merge[entry];
   end
 
-  assign allocate[0] = write_valid & ~(|merge) & ~valid[0];
-  assign allocate[1] = write_valid & ~(|merge) & valid[0] & ~valid[1];
+  assign allocate[0] = write_valid & ~(|merge) & (~valid[0] | drain[0]);
+  assign allocate[1] = write_valid & ~(|merge) & ~allocate[0] & (~valid[1] | drain[1]);
 
   // Keep an image only if no write of the row is pending. When an entry of the
   // row drains in this cycle the new entry waits for a refresh read, because

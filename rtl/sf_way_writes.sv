@@ -35,7 +35,7 @@ module sf_way_writes (
   output logic         idle
 );
 
-  localparam int unsigned DEPTH = 7;
+  localparam int unsigned DEPTH = 6;
 
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] bank;
