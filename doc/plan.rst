@@ -381,36 +381,40 @@ W = 2, and the workload then offers one lookup in 16 to an untracked line.
      - Cells
      - Flops
    * - Bank paths, 8
-     - 46,616
-     - 9,568
+     - 47,050
+     - 9,608
    * - Walk contexts, 2
-     - 16,144
-     - 2,868
+     - 16,660
+     - 2,884
    * - Way write buffers, 4
      - 15,580
      - 1,860
    * - Move unit
-     - 12,303
+     - 12,446
      - 2,209
    * - Front end
-     - 5,886
-     - 1,328
+     - 5,947
+     - 1,331
    * - Eviction engine
-     - 3,910
+     - 3,974
      - 601
    * - Register block
-     - 1,712
+     - 1,710
      - 410
    * - Top level, reset synchronizer and transport gates
-     - 2,057
+     - 2,138
      - 261
    * - Total
-     - 104,208
-     - 19,105
+     - 105,505
+     - 19,164
 
-The figures are from the synthesis report (`units.txt`) of the frozen RTL at
-W = 2, run `pass-3`. About 14,500 of the cells are inverters behind the flops'
-QN outputs, and 10,900 are buffers. Each bank path is 5,800 to 5,900 cells,
+The figures are from the synthesis report (`units.txt`) of the RTL at W = 2,
+run `pass-8`. The first synthesis of the full RTL at W = 2 (run `pass-3`) gave
+104,208 cells and 19,105 flops, before the changes that spread hit writes over
+the banks and bound background waits. In that first synthesis about 14,500 of
+the cells were inverters behind the flops' QN outputs, and 10,900 were
+buffers. Each bank path is 5,870
+to 5,920 cells,
 more than twice the plan, because the two image-queue rows, the raw row
 register and the pipeline registers alone are near the planned budget of a
 bank.
