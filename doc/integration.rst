@@ -871,12 +871,39 @@ Power
 
 The block's supply pins are the M7 straps of its grid, listed in the supply
 table of the pin map. `VDD` and `VSS` alternate across the block, each `VSS`
-strap just west of its `VDD` strap, and each strap runs the height of the
-core. The block's IR figures assume a supply at every strap, so your grid
-must land on every strap from M8 through V7. The block has no shape above M7,
-so V7 and M8 over the block are free for your grid.
+strap 1.08 um west of its `VDD` strap, and each strap runs the height of the
+core. The product has no metal above M7, and the abstract obstructs M7 over
+the block, so your grid can reach the straps only at their ends on the south
+and north core edges. Land on every strap end on M7, at the strap's centre
+line.
 
-.. list-table:: Power grid inside the block, run pass-7, release 1.4
+.. list-table:: Supply strap ends
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centre lines
+     - Ends
+   * - `VSS`
+     - 152
+     - x = 2.108 + 2.16 k um, k = 0 to 151
+     - y = 0.27 and 219.78 um
+   * - `VDD`
+     - 151
+     - x = 3.188 + 2.16 k um, k = 0 to 150
+     - y = 0.27 and 219.78 um
+
+Each strap is 0.544 um wide and ends on the core edge, 0.27 um inside the
+block's south and north edges, so your M7 must cross that margin to reach it.
+The margin lies inside the abstract's obstruction, so your router must give
+the pin priority over the obstruction (see Blockages and routing layers). The
+sign-off configuration lists the same points as the supply sources of the
+block, generated from the power grid database by `scripts/power_sources.py`.
+The abstract of release 1.4 in `views/` still holds the grid of run `pass-7`,
+with 31 straps of each net every 10.8 um. The straps above are those of the
+power grid stage now, and the abstract of the next layout run will carry them.
+
+.. list-table:: Power grid inside the block
    :header-rows: 1
 
    * - Layer
@@ -900,61 +927,86 @@ so V7 and M8 over the block are free for your grid.
      - 0.288 um
      - 5.4 um
    * - M7
-     - straps that are the supply pins, 31 for each net
+     - straps that are the supply pins
      - 0.544 um
-     - 10.8 um
+     - 2.16 um
 
-The grid settings are those of runs `pass-3` to `pass-6`, and run `pass-7`
-built the grid again on its own floorplan. The M7 straps have the same width
-and pitch as in run `pass-2`. The wider core of runs `pass-3` to `pass-7`
-holds one more strap of each net, and the straps are longer by the taller
-core. Over the logic the M5 straps are twice as dense as in run `pass-2`, so
-that no rail runs far from a via stack to M5 (Power grid section of the
-specification).
+Over the logic the M5 straps keep every rail within 1.35 um of a via stack to
+M5 (Power grid section of the specification). The M7 straps carry nearly all
+of the current from their ends along the core's height, which sets their
+pitch. They cover half of M7, and the tracks between them leave room for the
+block's few M7 signal wires (3,255 um in run `pass-7`).
 
-In run `pass-7` the power grid stage left out the via stacks from M2 to M5 at
-14 points of the southmost `VSS` rail (y = 0.275 um), between x = 3.1 and
-62.5 um, which is the stretch of the south edge that holds the APB and scan
-pins on M5 (warning PDN-0195). Runs `pass-3` to `pass-6`, whose core started
-2.16 um from that edge, had no such warning. The rail is still joined to M5
-at its other via stacks. The sign-off's grid check of run `pass-7` found no
-supply pin or shape cut off, and the IR figures below come from this grid.
+The power grid stage leaves out the via stacks from M2 to M5 at 14 points of
+the southmost `VSS` rail (y = 0.275 um), between x = 3.1 and 62.5 um, which
+is the stretch of the south edge that holds the APB and scan pins on M5
+(warning PDN-0195). The rail is still joined to M5 at its other via stacks,
+and `check_power_grid` in that stage finds every shape of both nets
+connected.
 
-The specification limits static IR drop to 2.5% on each rail. In the chip,
-the drop of your grid down to the block's M7 pins and the drop inside the
-block add, so the two levels share the 2.5%. At the 0.7 V of the power and
-IR analysis, 2.5% is 17.5 mV. The block's figures below are static drops with
-ideal supplies at every pin strap of each net, on the power of the testbench
-workload.
+The specification limits static IR drop to 2.5% on each rail, which is
+17.5 mV at the 0.7 V of the power and IR analysis. In the chip, the drop of
+your grid from its supply to the strap ends and the drop inside the block
+add. The block keeps 2.0% (14.0 mV) and leaves 0.5% (3.5 mV) to your grid,
+and the sign-off configuration holds the block to its 2.0% as a goal on the
+static drop. The split follows the resistance that each level cannot avoid.
+Inside the block the current of each net runs up to half the core height,
+about 110 um, along M7 at 0.40 ohm a square, while your grid can bring its
+supply to the block's south and north edges. At 113 mA a net, 3.5 mV allows
+about 31 mohm from your supply to the strap ends of both edges together. For
+scale, continuing every strap of the block 10 um beyond its end on M7 at the
+same width costs 2.8 mV.
 
-.. list-table:: Power and IR drop, run pass-7, release 1.4 (estimates)
+A hand estimate shows why the M7 pitch is so fine. M7 has 0.40 ohm a square
+(12.5 ohm/um at its 32 nm minimum width, in the platform's RC settings and
+the kit's extraction rules), so a 0.544 um strap has 0.737 ohm/um and
+162 ohm over the core's 219.5 um. A strap that carries an even share of a
+net's 113 mA, fed at both ends and loaded evenly along its length, drops
+I R / 8 at its middle, which is 74 mV (10.5%) with 31 straps a net and
+15 mV (2.2%) with 151. The M5 straps in parallel lower both figures, and so
+do the macros, which sit against the south and north edges and draw 72% of
+the power near the feed.
+
+.. list-table:: Power and IR drop inside the block (estimates)
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Workload power, functional mode, TT, 0.7 V
-     - 79.3 mW
-   * - Share of the eight macros
-     - 57.4 mW, which includes the sign-off limits' assumption of 4 mW a
-       macro
+   * - Workload power, functional mode, TT, 0.7 V (run `pass-7`)
+     - 79.3 mW, of which 57.4 mW in the eight macros with the sign-off
+       limits' assumption of 4 mW a macro
    * - Supply current on each of `VDD` and `VSS`
      - 113 mA (79.3 mW at 0.7 V)
-   * - Static drop inside the block, `VDD`
-     - 0.31% (2.18 mV), at the east node buffer of the core clock trunk
-       (`clock_trunk_east`), (222.8, 110.7) um
-   * - Static drop inside the block, `VSS`
-     - 0.27% (1.92 mV), at the clock buffer of bank 0
-       (`bank_clock_buffer_0`), (152.8, 86.1) um
-   * - Left for your grid, `VDD`
-     - 2.19% (15.3 mV)
-   * - Left for your grid, `VSS`
-     - 2.23% (15.6 mV)
+   * - Static drop inside the block, fed at the strap ends, `VDD`
+     - 1.37% (9.56 mV), at the clock buffer `clock_gap_0`,
+       (234.5, 96.7) um
+   * - Static drop inside the block, fed at the strap ends, `VSS`
+     - 1.35% (9.42 mV), at the same buffer
+   * - Static drop inside the block, fed along the whole straps, `VDD`
+     - 0.21% (1.47 mV), at the macro of bank 0
+   * - Static drop inside the block, fed along the whole straps, `VSS`
+     - 0.21% (1.46 mV), at the macro of bank 6
+   * - Left for your grid, each net
+     - 0.5% (3.5 mV)
 
-These figures are estimates. The macros' share rests on their typical-only
-Liberty and on the assumed 4 mW a macro, and the activity comes from a
-simulation without cell delays, so glitch power is left out. Plan your grid
-for the share left in the table, and keep a margin for the macros, whose real
-power is not known.
+These figures are estimates, and the sign-off figures of the next layout run
+will replace them. They come from OpenROAD's `analyze_power_grid`, run by
+`scripts/ir_estimate.tcl` at TT and 0.7 V with the platform's resistances,
+on a trial database of this grid with the project's clock tree. That
+database was placed by `make place` without timing-driven placement or setup
+repair, and its clock tree stage was stopped before the timing repair. The
+database has no workload activity, so the estimate gives each macro 7.175 mW
+and slows the clocks until the logic draws the workload's 21.9 mW.
+
+With the grid of release 1.4 (M7 every 10.8 um) on the same database, the
+analysis read 0.27% on both nets fed along the whole straps, where the
+sign-off of run `pass-7` read 0.31% and 0.27%, and 3.52% and 3.48% fed at the
+strap ends. Before the clock tree is built, each clock gate drives its flops
+directly and draws their clock power at one point, and the analysis of the
+placed database of `make place` read up to 2.33% at such a gate. The macros'
+share rests on their typical-only Liberty and on the assumed 4 mW a macro.
+Plan your grid for the 0.5% left to it, with a margin for the macros, whose
+real power is not known.
 
 Blockages and routing layers
 ----------------------------

@@ -793,8 +793,9 @@ Power grid
 
 The grid is sized from the current of the sustained workload. Its power is
 80.8 mW with 4 mW in each macro (run `pass-2`), which is 115 mA on each rail at
-0.7 V, and a drop of 2.0% leaves 14 mV. Power enters on the M7 straps, which
-are the block's supply pins.
+0.7 V, and a drop of 2.0% leaves 14 mV. The product has no metal above M7, so
+power enters only at the south and north ends of the M7 straps, which are the
+block's supply pins, and the rest of the 2.5% is left to the chip's grid.
 
 .. list-table::
    :header-rows: 1
@@ -820,11 +821,19 @@ are the block's supply pins.
      - 0.288 um
      - 5.4 um
    * - M7
-     - vertical straps, the supply pins, 31 for each net in run `pass-3`
+     - vertical straps, the supply pins, 151 of `VDD` and 152 of `VSS`
      - 0.544 um
-     - 10.8 um
+     - 2.16 um
 
-The drop lies almost all in the rails. An M1 and M2 rail pair has about
+Fed at both ends, M7 carries nearly all of each net's current along the
+core's 219.5 um, and a 0.544 um strap has 0.74 ohm/um. In an OpenROAD
+estimate after the clock tree (`scripts/ir_estimate.tcl`, see Power in
+Langholm-SF slice integration), straps every 10.8 um dropped 3.52% and straps
+every 2.16 um, which cover half of M7, dropped 1.37%. The block routes only
+a few millimetres of signal wire on M7, so the denser straps cost little
+routing.
+
+Locally the drop lies in the rails. An M1 and M2 rail pair has about
 28 ohm/um, while an M5 strap has 3.9 ohm/um and an M6 strap 1.3 ohm/um, and
 current in the straps runs at most half a pitch to the layer above. A row
 draws about 0.4 uA for each micron of rail at the mean density, but a large
