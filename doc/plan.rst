@@ -588,14 +588,19 @@ Mutants
 The sign-off's mutant check draws 30 mutants from the whole RTL and 20 from
 its control logic. In the release 1.3 run four survived (24, 31, 92 and 100
 of the draw). The `+test=bandwidth` run ends with the case `held bank`,
-which catches mutant 100. In it walk 1 chooses a free candidate while its
-level-two read of bank 2 still waits behind queries that hold that bank, and
-bank 2 then gets one free cycle in which the read's credit returns just as
-walk 1 takes its next miss. A walk that still requests that read (the mutant)
-moves an occupant to a position of the old walk, and the predicted
-back-invalidation never arrives. The kill rests on that exact cycle: a later
-change of the pipeline's timing would leave the case checking correct
-behaviour without exposing the mutant.
+which catches mutant 100. Queries hold bank 2 in nearly every cycle, so its
+background reads move only in the free cycles that a starved bank gets (see
+Bank write path). Walk 0 fills the bank's request FIFO with its reads, and a
+notice of an untracked line puts the eviction engine's read into the last
+slot, ahead of walk 0's read of candidate 14. Walk 1 then chooses a free
+candidate while its own level-two read of bank 2 still waits. The round robin
+gives the credit of the first free cycle to walk 0, and the credit of the
+second returns in the cycle in which walk 1 takes its next miss. A walk that
+still requests its old read (the mutant) is granted it in that cycle, takes
+the result as one of the new walk's, and moves an occupant to a position of
+the old walk, so the predicted back-invalidation never arrives. The kill
+rests on that exact cycle, and a later change of the pipeline's timing would
+leave the case checking correct behaviour without exposing the mutant.
 
 The other three survivors change no behaviour at the ports, apart from the
 one case of mutant 92 that its row gives, for these reasons:

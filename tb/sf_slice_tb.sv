@@ -3112,16 +3112,19 @@ module sf_slice_tb;
     end
   endfunction
 
-  // A walk that chooses early while bank 2 is held. Walk 0 waits on four reads in bank 2, which fill the bank's
-  // background queue. Walk 1 takes a miss whose candidate 4 is free in bank 3 and whose candidate 14 is free in bank 2,
-  // chooses candidate 4 while its read of candidate 14 still waits, and commits. Bank 2 then gets a single free cycle,
-  // timed so that the read it lets in meets walk 1 taking the next miss. Every choice must follow the replacement rules
-  // and every victim must be back-invalidated.
+  // A walk that chooses early while bank 2 is held. Walk 0 waits on four reads in bank 2. A notice of an untracked
+  // line with its way-1 position in bank 2 puts the engine's read into the last slot of the bank's request FIFO,
+  // ahead of walk 0's read of candidate 14, so the round robin gives walk 0 the credit of the first starvation gap.
+  // Walk 1 takes a miss whose candidate 4 is free in bank 3 and whose candidate 14 is free in bank 2, chooses
+  // candidate 4 while its read of candidate 14 still waits, and commits. The credit of the next gap comes back in the
+  // cycle in which walk 1 takes the next miss. Every choice must follow the replacement rules and every victim must be
+  // back-invalidated.
   task automatic held_bank_case();
     string name;
     logic [34:0] stuck_line;
     logic [34:0] early_line;
     logic [34:0] next_line;
+    logic [34:0] notice_line;
     longint unsigned early_id;
     int banks[4];
     int empties[$];
@@ -3149,18 +3152,20 @@ module sf_slice_tb;
     empties.delete();
     build_way_one_banks({name, ", next miss"}, banks, empties);
     next_line = walk_line;
+    notice_line = way_one_line(0);
 
-    // One lookup a cycle. Bank 2 is free only at the early miss, before any read waits there, and at the query of
-    // bank 3 three lookups after the next miss, whose read credit then comes back in the cycle in which walk 1 takes it.
+    // One lookup a cycle. Apart from the gaps, bank 2 is free only at the early miss, before any read waits there. The
+    // notice is offered once the early miss is accepted, and the next miss reaches walk 1 with the second gap's credit.
     hold_bank_two(2);
     void'(lookup(READ_SHARED, model.random_module(), stuck_line));
     hold_bank_two(4);
     early_id = lookup(READ_SHARED, model.random_module(), early_line);
-    hold_bank_two(80);
+    ordered_ports = 1'b1;
+    evict(model.random_module(), notice_line);
+    ordered_ports = 1'b0;
+    hold_bank_two(36);
     void'(lookup(READ_SHARED, model.random_module(), next_line));
-    hold_bank_two(2);
-    void'(lookup(QUERY, model.random_module(), way_one_line(1)));
-    hold_bank_two(6);
+    hold_bank_two(26);
     drain(name);
     check_walk(early_id, 4, name);
     void'(lookup(QUERY, model.random_module(), next_line));
