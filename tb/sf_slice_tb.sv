@@ -2514,6 +2514,7 @@ module sf_slice_tb;
       fail("after INIT: the poisoned line still hits");
     end
     lane_clear_case();
+    image_read_case();
 
     // R6: each level-two candidate poisoned in turn is passed over
     fresh_table("R6 poisoned candidates");
@@ -2605,6 +2606,56 @@ module sf_slice_tb;
     expect_counters({name, ", VALID cleared"}, 1'b1);
     reg_expect(REG_ERROR_LOG, {1'b1, 1'b1, 17'h0, poisoned_at}, {name, ", first error after VALID was cleared"});
     clear_error_registers();
+  endtask
+
+  // A read of an entry whose new sharer is still queued in the bank takes its code from the image queue. For each bank
+  // and slot, two lines in different rows gain a sharer, queries of other lines keep the bank busy so that neither write
+  // drains, and both lines are then read from the two queue entries. No read may report an error.
+  task automatic image_read_case();
+    string name;
+    logic [34:0] lines[8][4][2];
+    logic [34:0] filler;
+    logic [12:0] where;
+    logic [7:0] first_row;
+    name = "image queue reads";
+    note($sformatf("case %s: reads of writes held in each bank's image queue, counters exact", name));
+    fresh_table(name);
+    model.clear_plan();
+    model.filler_sharers = 1;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          do begin
+            where = model.position(bank / 2, {1'(bank % 2), model.random32()[7:0], 2'(slot)});
+          end while (model.filled(where) || (pair == 1 && where[9:2] == first_row));
+          first_row = where[9:2];
+          lines[bank][slot][pair] = model.plan_at(where, 1);
+        end
+      end
+    end
+    build_plan(name);
+    clear_error_registers();
+
+    // Write both lines, read six other lines of the bank, then read both lines
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          void'(lookup(READ_SHARED, model.other_module(model.holders_of(lines[bank][slot][pair])), lines[bank][slot][pair]));
+        end
+        for (int i = 0; i < 6; i++) begin
+          do begin
+            filler = model.free_line();
+          end while (model.line_position(bank / 2, filler)[10] != 1'(bank % 2));
+          void'(lookup(QUERY, model.random_module(), filler));
+        end
+        for (int pair = 0; pair < 2; pair++) begin
+          void'(lookup(QUERY, model.random_module(), lines[bank][slot][pair]));
+        end
+        wait_quiet(name);
+      end
+    end
+    expect_counters(name, 1'b1);
+    reg_expect(REG_ERROR_LOG, 32'h0, name);
   endtask
 
   // R6: a notice poisons a level-one position after the miss has read it and before the walk reads it again under its
