@@ -2641,7 +2641,7 @@ module sf_slice_tb;
       for (int slot = 0; slot < 4; slot++) begin
         for (int pair = 0; pair < 2; pair++) begin
           do begin
-            where = model.position(bank / 2, {1'(bank % 2), model.random32()[7:0], 2'(slot)});
+            where = model.position(bank / 2, bank_index(1'(bank % 2), model.random32()[7:0], 2'(slot)));
           end while (model.filled(where) || (pair == 1 && where[9:2] == first_row));
           first_row = where[9:2];
           lines[bank][slot][pair] = model.plan_at(where, 1);
@@ -2660,7 +2660,7 @@ module sf_slice_tb;
         for (int i = 0; i < 6; i++) begin
           do begin
             filler = model.free_line();
-          end while (model.line_position(bank / 2, filler)[10] != 1'(bank % 2));
+          end while (index_bank(model.line_position(bank / 2, filler)[10:0]) != 1'(bank % 2));
           void'(lookup(QUERY, model.random_module(), filler));
         end
         for (int pair = 0; pair < 2; pair++) begin
