@@ -13,7 +13,7 @@ KLAYOUT_EXE ?= $(shell command -v klayout)
 VT_FLAVOURS := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(FLOW_ROOT)/flow/config.mk)
 CELL_GDS := $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_OUT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(flavour))_220121a.gds)
 
-.PHONY: scan-replace scan cts reorder route eco swap patch finish gds views backend-checks check-stack check-clock scan-sim check-faults check-scan-faults signoff check-views check-views-lef check-views-slow check-views-fast check-views-faults
+.PHONY: scan-replace scan cts reorder route eco swap patch finish gds views backend-checks check-stack check-clock scan-sim check-faults check-scan-faults signoff check-views check-views-lef check-views-slow check-views-fast check-views-func check-views-shift check-views-faults check-views-sdc-faults
 
 # Scan flop replacement, after the floorplan
 scan-replace: $(SCAN_REPLACED_DB)
@@ -214,18 +214,23 @@ check-scan-faults: $(SCAN_DB)
 	cd $(FLOW_ROOT) && ! $(PYTHON_EXE) scripts/own_checks.py --log $(FAULTS)/own_checks.log "unlisted_case=false"
 	@echo "check-scan-faults: each check failed on its bad input"
 
-# Hand-off views: a timing model for each corner, each in an OpenROAD session of its own
-# The slow session also writes the views that are the same at every corner: the abstract, both netlists, the SPEF,
-# the GDS and the SDC of both modes.
+# Hand-off views: a timing model for each corner and the constraints of each mode, each in an OpenROAD session of
+# its own
+# The slow model's session also writes the views that are the same at every corner: the abstract, both netlists, the
+# SPEF and the GDS.
 VIEWS_DIR := $(SLICE_BUILD)/views
 VIEW_THREADS := 4
 VIEW_INPUTS := $(FINAL_DB) $(FINAL_GDS) $(CONSTRAINTS) $(STAGE_TCL) $(FLOW_ROOT)/flow/views.tcl
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,sf_slice.lef sf_slice.v sf_slice_physical.v sf_slice.spef sf_slice.gds \
-  sf_slice_func.sdc sf_slice_shift.sdc sf_slice_common.tcl)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,sf_slice.lef sf_slice.v sf_slice_physical.v sf_slice.spef sf_slice.gds)
+VIEW_SDC := $(VIEWS_DIR)/sf_slice_func.sdc $(VIEWS_DIR)/sf_slice_shift.sdc
 VIEW_SESSION = mkdir -p $(VIEWS_DIR) && cd $(FLOW_ROOT) && VIEW_CORNER=$(1) $(OPENROAD_EXE) -exit -no_init \
   -threads $(VIEW_THREADS) -log $(VIEWS_DIR)/views_$(1).log flow/views.tcl
 
-views: $(VIEWS_DIR)/sf_slice_slow.lib $(VIEWS_DIR)/sf_slice_fast.lib $(VIEW_FILES)
+# Database and parasitics that the constraints are resolved on; a trial can name those of another stage
+VIEW_SDC_DB ?= $(FINAL_DB)
+VIEW_SDC_SPEF ?= $(FINAL_DIR)/final.spef
+
+views: $(VIEWS_DIR)/sf_slice_slow.lib $(VIEWS_DIR)/sf_slice_fast.lib $(VIEW_FILES) $(VIEW_SDC)
 
 $(VIEWS_DIR)/sf_slice_slow.lib $(VIEW_FILES) &: $(VIEW_INPUTS)
 	$(call VIEW_SESSION,slow)
@@ -233,9 +238,14 @@ $(VIEWS_DIR)/sf_slice_slow.lib $(VIEW_FILES) &: $(VIEW_INPUTS)
 $(VIEWS_DIR)/sf_slice_fast.lib: $(VIEW_INPUTS)
 	$(call VIEW_SESSION,fast)
 
-# The abstract against the database and the GDS, and each model against the flat block at its corner
-# The three parts can run side by side under make -j.
-check-views: check-views-lef check-views-slow check-views-fast
+$(VIEW_SDC): $(VIEWS_DIR)/sf_slice_%.sdc: $(VIEW_SDC_DB) $(CONSTRAINTS) $(STAGE_TCL) $(FLOW_ROOT)/flow/views_sdc.tcl
+	mkdir -p $(VIEWS_DIR) && cd $(FLOW_ROOT) && VIEW_MODE=$* VIEW_DB=$(VIEW_SDC_DB) VIEW_SPEF=$(VIEW_SDC_SPEF) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(VIEW_THREADS) -log $(VIEWS_DIR)/views_$*.log flow/views_sdc.tcl
+
+# The abstract against the database and the GDS, each model against the flat block at its corner, and each mode's
+# SDC, read alone with the netlist and SPEF views, against the project's SDC on the database
+# The five parts can run side by side under make -j.
+check-views: check-views-lef check-views-slow check-views-fast check-views-func check-views-shift
 
 check-views-lef: views
 	cd $(FLOW_ROOT) && $(OPENROAD_EXE) -python -exit -no_init scripts/check_views.py lef --lef $(VIEWS_DIR)/sf_slice.lef \
@@ -246,11 +256,31 @@ check-views-slow check-views-fast: check-views-%: views
 	  --corner $* --lib $(VIEWS_DIR)/sf_slice_$*.lib --odb $(FINAL_DB) --spef $(VIEWS_DIR)/sf_slice.spef \
 	  --work $(VIEWS_DIR)/check
 
-# The view check on bad inputs: the abstract with one signal pin moved by 0.1 um, and the slow model with one setup
-# constraint 10 ps larger
+VIEW_SDC_CHECK = $(OPENROAD_EXE) -python -exit -no_init -threads $(VIEW_THREADS) scripts/check_views.py sdc --mode $(1) \
+  --sdc $(2) --netlist $(VIEWS_DIR)/sf_slice.v --spef $(VIEWS_DIR)/sf_slice.spef --odb $(VIEW_SDC_DB) \
+  --db-spef $(VIEW_SDC_SPEF) --work $(3)
+
+check-views-func check-views-shift: check-views-%: $(VIEWS_DIR)/sf_slice_%.sdc $(VIEWS_DIR)/sf_slice.v $(VIEWS_DIR)/sf_slice.spef
+	cd $(FLOW_ROOT) && $(call VIEW_SDC_CHECK,$*,$(VIEWS_DIR)/sf_slice_$*.sdc,$(VIEWS_DIR)/check)
+
+# The view check on bad inputs: the abstract with one signal pin moved by 0.1 um, the slow model with one setup
+# constraint 10 ps larger, the project's functional SDC in place of the views' one, and the views' functional SDC
+# without the input delays of lkp_valid
 VIEW_FAULTS := $(FAULTS)/views
 
-check-views-faults: views
+check-views-sdc-faults: $(VIEWS_DIR)/sf_slice_func.sdc $(VIEWS_DIR)/sf_slice.v $(VIEWS_DIR)/sf_slice.spef
+	mkdir -p $(VIEW_FAULTS)
+	cd $(FLOW_ROOT) && ! $(call VIEW_SDC_CHECK,func,$(FLOW_ROOT)/constraints/sf_slice_func.sdc,$(VIEW_FAULTS)/check) \
+	  > $(VIEW_FAULTS)/sourced_sdc.log 2>&1
+	grep "'source' is not an SDC command" $(VIEW_FAULTS)/sourced_sdc.log
+	grep -v 'set_input_delay .*\[get_ports {lkp_valid}\]' $(VIEWS_DIR)/sf_slice_func.sdc > $(VIEW_FAULTS)/no_input_delay.sdc
+	! cmp -s $(VIEWS_DIR)/sf_slice_func.sdc $(VIEW_FAULTS)/no_input_delay.sdc
+	cd $(FLOW_ROOT) && ! $(call VIEW_SDC_CHECK,func,$(VIEW_FAULTS)/no_input_delay.sdc,$(VIEW_FAULTS)/check) \
+	  > $(VIEW_FAULTS)/no_input_delay.log 2>&1
+	grep 'lack a minimum or maximum input delay: lkp_valid (no delay)' $(VIEW_FAULTS)/no_input_delay.log
+	@echo "check-views-sdc-faults: the SDC check failed on each bad input"
+
+check-views-faults: views check-views-sdc-faults
 	mkdir -p $(VIEW_FAULTS)
 	awk '/USE SIGNAL/ {armed = 1} armed && !done && $$1 == "RECT" {$$3 += 0.1; $$5 += 0.1; done = 1} {print}' $(VIEWS_DIR)/sf_slice.lef > $(VIEW_FAULTS)/moved_pin.lef
 	! cmp -s $(VIEWS_DIR)/sf_slice.lef $(VIEW_FAULTS)/moved_pin.lef

@@ -142,9 +142,6 @@ if {$corner eq "slow"} {
   }
   copy_view $final_dir/final.spef $views_dir/sf_slice.spef
 
-  # Layout and constraints of both modes
+  # Layout
   copy_view $final_dir/final.gds $views_dir/sf_slice.gds
-  foreach file {sf_slice_func.sdc sf_slice_shift.sdc sf_slice_common.tcl} {
-    copy_view $project_root/constraints/$file $views_dir/$file
-  }
 }

@@ -3,8 +3,11 @@
 
 import argparse
 import re
+import shutil
+import subprocess
 import sys
 import time
+from collections import Counter
 from pathlib import Path
 
 PROJECT_ROOT = Path(__file__).resolve().parent.parent
@@ -13,8 +16,11 @@ TOP_METAL = 7
 # Tolerances
 # Pin and outline boxes must agree to the database unit. Model figures must agree with the flat block's to within
 # 2 ps, well below the 6 ps to 32 ps that the SDC's driving cells on clk and pclk add to a model's insertion delay.
+# Slack with a views' SDC must agree with the project's to within rounding, since both timers see the same cells,
+# wires and constraints.
 BOX_TOLERANCE_DBU = 0
 TIMING_TOLERANCE_PS = 2.0
+SLACK_TOLERANCE_PS = 0.01
 
 
 STARTED = time.monotonic()
@@ -738,8 +744,353 @@ def check_lib(arguments):
     return failures
 
 
+# Plain SDC: the commands that write_sdc uses, and the queries inside their brackets
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "set_clock_groups", "set_clock_latency",
+    "set_clock_transition", "set_clock_uncertainty", "set_propagated_clock", "set_input_delay", "set_output_delay",
+    "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "set_case_analysis",
+    "set_disable_timing", "set_timing_derate", "set_load", "set_driving_cell", "set_drive", "set_input_transition",
+    "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_units",
+}
+SDC_QUERIES = {
+    "get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "get_lib_pins",
+    "all_inputs", "all_outputs", "all_clocks", "all_registers", "current_design", "list",
+}
+
+
+def sdc_lines(path):
+    lines = []
+    pending = ""
+    start = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not pending:
+            start = number
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        text = (pending + line).strip()
+        pending = ""
+        if text and not text.startswith("#"):
+            lines.append((start, " ".join(text.split())))
+    if pending:
+        raise CheckError(f"{path} ends inside a continued line")
+    return lines
+
+
+# Commands that a timer reads without the project: no source, proc, variable or Tcl control
+def plain_sdc_problems(path):
+    problems = []
+    for number, line in sdc_lines(path):
+        command = line.split()[0]
+        if command not in SDC_COMMANDS:
+            problems.append(f"{path.name} line {number}: '{command}' is not an SDC command ({line[:80]})")
+            continue
+        bare = line
+        while True:
+            reduced = re.sub(r"\{[^{}]*\}", "{}", bare)
+            if reduced == bare:
+                break
+            bare = reduced
+        if "$" in bare:
+            problems.append(f"{path.name} line {number}: a Tcl variable or expansion ({line[:80]})")
+        for query in re.findall(r"\[\s*([^\s\]]+)", bare):
+            if query not in SDC_QUERIES:
+                problems.append(f"{path.name} line {number}: calls '{query}' ({line[:80]})")
+    return problems
+
+
+def names_in(text, query):
+    found = []
+    for group in re.findall(r"\[" + query + r" \{([^}]*)\}\]", text):
+        found.extend(group.split())
+    found.extend(re.findall(r"\[" + query + r" ([^\s{}\[\]]+)\]", text))
+    return found
+
+
+# Constraint contents from write_sdc's form of the SDC as read
+def sdc_contents(path):
+    contents = {"clocks": [], "delays": {"input": {}, "output": {}}, "uncertainty": {}, "derates": set(),
+                "bounds": set(), "case": set()}
+    for _, line in sdc_lines(path):
+        command = line.split()[0]
+        if command == "create_clock":
+            match = re.search(r"-name (\S+)", line)
+            if match:
+                contents["clocks"].append(match.group(1).strip("{}"))
+        elif command in ("set_input_delay", "set_output_delay"):
+            sides = [side for side in ("min", "max") if f" -{side} " in f"{line} "] or ["min", "max"]
+            table = contents["delays"]["input" if command == "set_input_delay" else "output"]
+            for port in names_in(line, "get_ports"):
+                table.setdefault(port, set()).update(sides)
+        elif command == "set_clock_uncertainty":
+            words = line.split()
+            targets = names_in(line, "get_clocks") or [words[-1]]
+            for side in ("setup", "hold"):
+                if f"-{side}" in words:
+                    for clock in targets:
+                        contents["uncertainty"].setdefault(clock, set()).add(side)
+        elif command == "set_timing_derate" and "[" not in line:
+            words = line.split()
+            kinds = [kind for kind in ("cell_delay", "net_delay", "cell_check") if f"-{kind}" in words] \
+                or ["cell_delay", "net_delay"]
+            for side in ("early", "late"):
+                if f"-{side}" in words:
+                    for kind in kinds:
+                        contents["derates"].add((side, kind))
+        elif command == "set_max_delay":
+            sources = names_in(line.split(" -to ")[0], "get_clocks")
+            targets = names_in(line.split(" -to ")[-1], "get_clocks") if " -to " in line else []
+            for source in sources:
+                for target in targets:
+                    contents["bounds"].add((source, target))
+        elif command == "set_case_analysis":
+            contents["case"].update(names_in(line, "get_ports"))
+    return contents
+
+
+# The same figures from both timers
+SLACKS = r"""
+proc view_slacks {file} {
+  set stream [open $file w]
+  foreach min_max {max min} {
+    foreach end [find_timing_paths -path_delay $min_max -group_path_count 20 -endpoint_path_count 1] {
+      puts $stream "endpoint\t$min_max\t[get_full_name [$end pin]]\t[expr {[$end slack] * 1e12}]"
+    }
+    foreach port [concat [all_inputs] [all_outputs]] {
+      puts $stream "port\t$min_max\t[get_full_name $port]\t[get_property $port slack_$min_max]"
+    }
+  }
+  close $stream
+}
+
+proc view_pin_slacks {asked answers} {
+  set questions [open $asked]
+  set stream [open $answers w]
+  while {[gets $questions line] >= 0} {
+    lassign [split $line \t] min_max name
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports $name]
+    }
+    puts $stream "endpoint\t$min_max\t$name\t[get_property $object slack_$min_max]"
+  }
+  close $questions
+  close $stream
+}
+
+proc view_port_list {file} {
+  set stream [open $file w]
+  foreach port [all_inputs] {
+    puts $stream "input\t[get_full_name $port]"
+  }
+  foreach port [all_outputs] {
+    puts $stream "output\t[get_full_name $port]"
+  }
+  foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+      puts $stream "clock\t[get_name $clock]\t[get_full_name $source]"
+    }
+  }
+  close $stream
+}
+"""
+
+READ_REFERENCE = """
+source {root}/flow/stage.tcl
+cd $project_root
+read_libraries
+read_db {odb}
+read_spef -corner slow {spef}
+read_spef -corner fast {spef}
+"""
+
+# The SDC is read on the parasitics, as flow/views_sdc.tcl reads it, and the SPEF once more after its loads
+READ_REFERENCE_SDC = """
+set ::clock_tree_built 1
+read_sdc {sdc}
+read_spef -corner slow {spef}
+read_spef -corner fast {spef}
+"""
+
+# A fresh OpenSTA with the Liberty, the views' netlist and parasitics, and the views' SDC alone
+READ_VIEWS = """
+define_corners slow fast
+{liberty}
+read_verilog {netlist}
+link_design sf_slice
+puts "view_sdc: reading"
+read_sdc {sdc}
+puts "view_sdc: read"
+read_spef -corner slow {spef}
+read_spef -corner fast {spef}
+{procedures}
+write_sdc -no_timestamp {rewritten}
+view_port_list {ports}
+view_slacks {slacks}
+view_pin_slacks {asked} {answers}
+puts "view_sdc: done"
+"""
+
+
+def liberty_files(process):
+    config = (PROJECT_ROOT / "flow/config.mk").read_text()
+    match = re.search(r"^export ASAP7_USE_VT\s*\??=\s*(.+)$", config, re.M)
+    if not match:
+        raise CheckError("flow/config.mk sets no ASAP7_USE_VT")
+    library = PROJECT_ROOT / "build/platform/asap7_7m/lib/NLDM"
+    files = []
+    for flavour in match.group(1).split():
+        found = sorted(library.glob(f"asap7sc7p5t_*_{flavour}_{process}_nldm_2*.lib*"))
+        if len(found) != 5:
+            raise CheckError(f"expected 5 {flavour} {process} Liberty files in {library}, found {len(found)}")
+        files.extend(found)
+    return files + [library / "fakeram7_256x256.lib"]
+
+
+def read_slacks(path):
+    found = {}
+    for line in path.read_text().splitlines():
+        kind, min_max, name, slack = line.split("\t")
+        key = (kind, min_max, name)
+        found[key] = min(found.get(key, float(slack)), float(slack))
+    return found
+
+
+def check_sdc(arguments):
+    failures = []
+    work = arguments.work
+    mode = arguments.mode
+
+    # Plain commands only
+    problems = plain_sdc_problems(arguments.sdc)
+    if problems:
+        return problems
+    say(f"{arguments.sdc}: {len(sdc_lines(arguments.sdc))} commands, every one plain SDC")
+    sta = shutil.which("sta")
+    if sta is None:
+        raise CheckError("no sta on the path")
+
+    # The project's constraints as read on the database
+    reference = arguments.reference_sdc or PROJECT_ROOT / f"constraints/sf_slice_{mode}.sdc"
+    say(f"reading {arguments.odb}, {arguments.db_spef} and {reference} as the flow does")
+    timer = Timer()
+    timer.run(READ_REFERENCE.format(root=PROJECT_ROOT, odb=arguments.odb, spef=arguments.db_spef))
+    say("read the database and its parasitics")
+    timer.run(READ_REFERENCE_SDC.format(sdc=reference, spef=arguments.db_spef))
+    say("read the project's SDC")
+    timer.run(SLACKS)
+    reference_sdc = work / f"reference_{mode}_rewritten.sdc"
+    reference_slacks = work / f"reference_{mode}_slacks.txt"
+    timer.run(f"write_sdc -no_timestamp {reference_sdc}")
+    timer.run(f"view_slacks {reference_slacks}")
+    project = read_slacks(reference_slacks)
+    say(f"project's SDC: {sum(1 for key in project if key[0] == 'endpoint')} worst endpoints and "
+        f"{sum(1 for key in project if key[0] == 'port')} port slacks")
+
+    # The views alone in a fresh timer, with the slack at the project's worst endpoints as well
+    liberty = "\n".join(f"read_liberty -corner {corner} {file}"
+                        for corner, process in (("slow", "SS"), ("fast", "FF")) for file in liberty_files(process))
+    paths = {name: work / f"views_{mode}_{name}"
+             for name in ("rewritten.sdc", "ports.txt", "slacks.txt", "asked.txt", "answers.txt")}
+    paths["asked.txt"].write_text("".join(f"{min_max}\t{name}\n" for kind, min_max, name in sorted(project)
+                                          if kind == "endpoint"))
+    script = work / f"views_{mode}.tcl"
+    script.write_text(READ_VIEWS.format(liberty=liberty, netlist=arguments.netlist, sdc=arguments.sdc,
+                                        spef=arguments.spef, procedures=SLACKS, rewritten=paths["rewritten.sdc"],
+                                        ports=paths["ports.txt"], slacks=paths["slacks.txt"],
+                                        asked=paths["asked.txt"], answers=paths["answers.txt"]))
+    log = work / f"views_{mode}.log"
+    say(f"reading {arguments.netlist}, {arguments.spef} and {arguments.sdc} in a fresh sta (log {log})")
+    with log.open("w") as stream:
+        result = subprocess.run([sta, "-no_init", "-no_splash", "-exit", "-threads", "4", str(script)],
+                                stdout=stream, stderr=subprocess.STDOUT, timeout=3600)
+    text = log.read_text()
+    if result.returncode != 0 or "view_sdc: done" not in text:
+        tail = " | ".join(text.strip().splitlines()[-3:])
+        raise CheckError(f"sta ended with status {result.returncode} before the end of its script: {tail}")
+    reading = text.split("view_sdc: reading", 1)[1].split("view_sdc: read\n", 1)[0]
+    for line in reading.splitlines():
+        if re.search(r"warning|error", line, re.I):
+            failures.append(f"reading the views' SDC: {line.strip()}")
+    views = read_slacks(paths["slacks.txt"])
+    asked = read_slacks(paths["answers.txt"])
+
+    # Port delays, uncertainty, derates and crossing bounds as read
+    contents = sdc_contents(paths["rewritten.sdc"])
+    ports = [line.split("\t") for line in paths["ports.txt"].read_text().splitlines()]
+    clock_ports = {fields[2] for fields in ports if fields[0] == "clock"}
+    for direction in ("input", "output"):
+        names = [fields[1] for fields in ports if fields[0] == direction
+                 and fields[1] not in clock_ports and fields[1] not in contents["case"]]
+        delays = contents["delays"][direction]
+        missing = [f"{name} ({'no' if name not in delays else 'only ' + ', '.join(sorted(delays[name]))} delay)"
+                   for name in names if delays.get(name) != {"min", "max"}]
+        if missing:
+            failures.append(f"{len(missing)} of {len(names)} data {direction}s lack a minimum or maximum "
+                            f"{direction} delay: {', '.join(missing[:8])}")
+        say(f"{direction} delays on {sum(1 for name in names if name in delays)} of {len(names)} data {direction}s")
+    clocks = contents["clocks"]
+    if not clocks:
+        failures.append("the SDC creates no clock")
+    for clock in clocks:
+        if contents["uncertainty"].get(clock) != {"setup", "hold"}:
+            failures.append(f"clock {clock} lacks a setup or hold uncertainty")
+    for side in ("early", "late"):
+        for kind in ("cell_delay", "net_delay"):
+            if (side, kind) not in contents["derates"]:
+                failures.append(f"no {side} derate on every {kind.replace('_', ' ')}")
+    for source in clocks:
+        for target in clocks:
+            if source != target and (source, target) not in contents["bounds"]:
+                failures.append(f"no set_max_delay bound from {source} to {target}")
+    say(f"clocks {', '.join(clocks)}, uncertainty on {len(contents['uncertainty'])}, "
+        f"{len(contents['derates'])} global derates, {len(contents['bounds'])} bounds between clocks")
+
+    # The same constraints, command for command
+    ours = Counter(line for _, line in sdc_lines(paths["rewritten.sdc"]))
+    theirs = Counter(line for _, line in sdc_lines(reference_sdc))
+    for line in sorted((ours - theirs).elements())[:10]:
+        failures.append(f"only in the views' SDC as read: {line[:160]}")
+    for line in sorted((theirs - ours).elements())[:10]:
+        failures.append(f"only in the project's SDC as read: {line[:160]}")
+    say(f"{sum(ours.values())} commands as read from the views' SDC, {sum(theirs.values())} from the project's, "
+        f"{sum((ours & theirs).values())} alike")
+
+    # The project's slack at the views' own worst endpoints
+    # Each timer's worst endpoints can differ at the last place of a path group, so each side is asked for the other's.
+    extra = sorted(key for key in views if key[0] == "endpoint" and key not in project)
+    if extra:
+        (work / f"reference_{mode}_asked.txt").write_text("".join(f"{key[1]}\t{key[2]}\n" for key in extra))
+        timer.run(f"view_pin_slacks {work / f'reference_{mode}_asked.txt'} {work / f'reference_{mode}_answers.txt'}")
+        project.update(read_slacks(work / f"reference_{mode}_answers.txt"))
+    for key, value in asked.items():
+        views.setdefault(key, value)
+
+    # The same slack on every port and on the worst endpoints of both
+    compared = []
+    for key in sorted(set(views) | set(project)):
+        if key not in views or key not in project:
+            failures.append(f"{key[0]} {key[2]} {key[1]}: a slack from one timer only")
+            continue
+        difference = 0.0 if views[key] == project[key] else views[key] - project[key]
+        compared.append((abs(difference), key))
+        if not abs(difference) <= SLACK_TOLERANCE_PS:
+            failures.append(f"{key[0]} {key[2]} {key[1]}: slack {views[key]:.3f} ps with the views' SDC, "
+                            f"{project[key]:.3f} ps with the project's")
+    if not compared:
+        failures.append("no slack to compare")
+    for min_max, side in (("max", "setup"), ("min", "hold")):
+        worst = sorted((value, key[2]) for key, value in project.items() if key[0] == "endpoint" and key[1] == min_max)
+        for value, name in worst[:3]:
+            say(f"  {side} {name}: {views.get(('endpoint', min_max, name), float('nan')):.3f} ps with the views' SDC, "
+                f"{value:.3f} ps with the project's")
+    say(f"compared {len(compared)} slacks ({len(extra)} endpoints asked again of the project's timer) against a "
+        f"tolerance of {SLACK_TOLERANCE_PS} ps, largest difference "
+        f"{max(compared)[0] if compared else float('nan'):.4f} ps")
+    return failures
+
 def main():
-    parser = argparse.ArgumentParser(description="Compare the hand-off abstract and timing models with the layout")
+    parser = argparse.ArgumentParser(description="Compare the hand-off abstract, timing models and SDC with the layout")
     parts = parser.add_subparsers(dest="part", required=True)
     lef = parts.add_parser("lef", help="the abstract LEF against the database and the GDS")
     lef.add_argument("--lef", type=Path, required=True)
@@ -754,19 +1105,31 @@ def main():
     lib.add_argument("--spef", type=Path, required=True)
     lib.add_argument("--sdc", type=Path, default=PROJECT_ROOT / "constraints/sf_slice_func.sdc")
     lib.add_argument("--work", type=Path, required=True, help="folder for the timer's reports")
+    sdc = parts.add_parser("sdc", help="a mode's hand-off SDC, read alone, against the project's on the database")
+    sdc.add_argument("--sdc", type=Path, required=True)
+    sdc.add_argument("--mode", choices=("func", "shift"), required=True)
+    sdc.add_argument("--netlist", type=Path, required=True)
+    sdc.add_argument("--spef", type=Path, required=True)
+    sdc.add_argument("--odb", type=Path, required=True)
+    sdc.add_argument("--db-spef", type=Path, required=True)
+    sdc.add_argument("--reference-sdc", type=Path)
+    sdc.add_argument("--work", type=Path, required=True, help="folder for the timers' scripts and reports")
     arguments = parser.parse_args()
 
     try:
-        for name in ("lef", "odb", "gds", "layout_tech", "lib", "spef", "sdc"):
+        for name in ("lef", "odb", "gds", "layout_tech", "lib", "spef", "sdc", "netlist", "db_spef", "reference_sdc"):
             path = getattr(arguments, name, None)
             if path is not None and not path.is_file():
                 raise CheckError(f"{path} is missing")
         if arguments.part == "lef":
             failures = check_lef(arguments)
-        else:
+        elif arguments.part == "lib":
             arguments.work.mkdir(parents=True, exist_ok=True)
             failures = check_lib(arguments)
-    except (CheckError, OSError, ImportError, KeyError, ValueError) as error:
+        else:
+            arguments.work.mkdir(parents=True, exist_ok=True)
+            failures = check_sdc(arguments)
+    except (CheckError, OSError, ImportError, KeyError, ValueError, subprocess.TimeoutExpired) as error:
         say(f"FAIL {arguments.part}: {error}")
         return 1
     for failure in failures[:40]:
