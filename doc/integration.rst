@@ -53,8 +53,10 @@ Hand-off views
 routed database of the build (`build/sf_slice/final/final.odb`). Each timing
 model is written in an OpenROAD session that has only its own corner's
 Liberty loaded, and the slow session also writes the views that are the same
-at every corner. `make check-views` then compares the abstract with the layout
-and each timing model with the flat block.
+at every corner. The constraints of each mode are written in a session of
+their own. `make check-views` then compares the abstract with the layout, each
+timing model with the flat block, and the constraints of each mode with the
+project's SDC.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +93,9 @@ and each timing model with the flat block.
        corners. `make views` stops if the rules ever hold more than one
        corner.
    * - Constraints
-     - `sf_slice_func.sdc`, `sf_slice_shift.sdc`, `sf_slice_common.tcl`
-     - One SDC file for each mode and the settings that both share.
+     - `sf_slice_func.sdc`, `sf_slice_shift.sdc`
+     - The functional and scan shift constraints as plain SDC, with every
+       number and reference pin resolved. Neither file sources another.
 
 The abstract and both timing models are also kept in the repository under
 `views/`. They were written by `make views` from the final database of run
@@ -110,12 +113,29 @@ higher. Time your interface paths again with the new models.
 The synthesis netlist (`build/sf_slice/synth/1_synth.v`) is not copied into
 the views folder. It is the reference of the sign-off's equivalence check.
 
-Both SDC files source `constraints/sf_slice_common.tcl` by a path relative to
-the project root, and that file sources `/opt/signoff/sdc.tcl` of the
-installed `signoff` command for the procedure `at_mean_arrival`. You must
-therefore read the constraints from the project root on a machine where
-`signoff` is installed. The copy of `sf_slice_common.tcl` in the views folder
-is not at the path that the SDC files read.
+Each SDC file of the views is written by `write_sdc` after the project's SDC
+of that mode has been read on the final database with the extracted
+parasitics at SS and FF. It holds the clocks, the case analysis, the clock
+uncertainty, the derates, the drivers and loads, the port delays and the
+bounds on the crossings and resets as plain commands with numbers, in ps and
+fF, the units of the ASAP7 Liberty. The clocks are propagated, and every port
+delay names as its `-reference_pin` the register clock pin whose arrival lies
+nearest the mean at SS and FF together (see Balancing). You read a file with
+the netlist and the SPEF of the views, and not with a timing model, which has
+no such pin. After the Liberty of one corner (the kit's cell libraries and
+`fakeram7_256x256.lib`), an OpenSTA session reads:
+
+::
+
+   read_verilog sf_slice.v
+   link_design sf_slice
+   read_sdc sf_slice_func.sdc
+   read_spef sf_slice.spef
+
+Read the SPEF after the SDC, because OpenSTA times a load that is set after
+the parasitics wrongly until the SPEF is read again. The sign-off reads the
+project's SDC in a session for each corner, so at one corner it can take
+another register near the mean as the reference.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -133,7 +153,9 @@ clear a driving cell in OpenSTA. The model session therefore reads the SDC
 without its `set_driving_cell` commands and stops if any input has a slew
 other than zero. In run `pass-2`, models written with the driving cell in
 place had a `clk` insertion delay 11.59 ps higher at SS. Your own driver of
-`clk` is part of your clock tree, and you time it there.
+`clk` is part of your clock tree, and you time it there. The SDC files of the
+views keep the driving cells, so a timer that reads them with the netlist
+sees the drivers that the sign-off sees.
 
 `write_timing_model` also leaves out the SDC's port delays, loads and derates,
 so the models hold no on-chip variation derate, and you must apply your own at
@@ -196,6 +218,19 @@ delay, setup, hold and clock-to-output figure within 2 ps. An arc that only
 one side has is a failure. The clock-to-output figures at the SDC's loads and
 the earliest outputs are printed as notes and not judged.
 
+Its `sdc` part fails on a mode's SDC file that holds anything but plain SDC
+commands, such as a `source`, a Tcl variable or a call of `at_mean_arrival`.
+It then reads the file alone in a fresh OpenSTA (`sta`) with the Liberty of
+both corners and the netlist and SPEF of the views. It fails on a warning
+while the file is read, on a data port without a minimum and a maximum input
+or output delay, on a clock without setup and hold uncertainty, on a missing
+early or late derate of cells or nets, and on a missing `set_max_delay`
+between the two clocks. Last it reads the project's SDC of the mode on the
+final database as `make views` does, writes both back with `write_sdc`, and
+fails on any command that only one side has. It also compares the setup and
+hold slack at every port and at the 20 worst endpoints of every path group of
+either side, within 0.01 ps.
+
 In the sign-off of run `pass-7` the abstract matched the layout in its
 329.454 x 220.05 um outline, in all 303 signal pins (193 on M4 on the west
 edge, 110 on M5 on the south edge) and in the 31 M7 straps of each supply
@@ -203,7 +238,13 @@ net, its obstruction covered the layout on every layer, and both models
 matched the flat block as listed above. After that sign-off,
 `make check-views-faults` on the views of run `pass-7` showed that the check
 fails on an abstract with one signal pin moved by 0.1 um and on a slow model
-with one setup figure raised by 10 ps.
+with one setup figure raised by 10 ps. The same target also runs the
+`sdc` part on the project's functional SDC in place of the views' file and on
+the views' functional file without the input delays of `lkp_valid`, and
+expects it to fail on both. The SDC files were written in no release run, so
+the `sdc` part has not yet run on a final database. On the placed database of
+the current design, with parasitics estimated from placement, it passed in
+both modes and failed on both bad inputs.
 
 The check does not compare the netlists with the database or read a model
 into a top-level timing run through a wrapper netlist. The GDS layer stack is
@@ -1327,6 +1368,7 @@ pictures and changes no input of the flow, ended in SIGNOFF PASS with
 The following were not run or were run in part:
 
 * A timing model at TT and a timing model of the shift mode.
+* The SDC files of the views and their check, on a final database.
 * The clock check at TT. The sign-off's clocks check gives the mean arrivals
   and the clock pin slew at TT.
 * A dynamic IR drop analysis. The IR figures are static, with ideal supplies
