@@ -678,9 +678,9 @@ drive and Vt between the floorplan and the power grid. SDFH has only an
 inverted output, so each flop's data input keeps its net and every chain
 inverts at each step. After placement the flops are stitched along a Hilbert
 curve over the core into eight core chains of equal length and the APB chain.
-A synchronizer's first stage is always followed in its chain by its own second
-stage, so no chain ends on a first stage and no first stage feeds another
-flop. After the clock tree is built, the chains are cut and stitched again so
+A synchronizer's first stage is always followed in its scan chain by its own
+second stage, so no chain ends on a first stage and no shift path leads from a
+first stage to any other flop. After the clock tree is built, the chains are cut and stitched again so
 that each one visits the flops of one leaf clock net in a single run. Shift
 paths then cross from one leaf net to another only at those runs' ends, which
 keeps the hold repair of the shift paths small.
