@@ -1,6 +1,7 @@
 # Floorplan targets on the placed slice
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -23,6 +24,29 @@ SLVT_MAX_PCT = 32.0
 CHAINS = 9
 APB_CHAIN = 8
 CHAIN_SPREAD = 2
+
+# Reset synchronizers and the flops their first stage may load
+CORE_RESET = {
+    "name": "reset synchronizer",
+    "port": "rst_n",
+    "first": "*u_reset_sync*first_stage*",
+    "taps": ("*u_reset_sync*second_stage*", "*u_front*u_skid*ready*", "*u_evict*u_queue*ready*"),
+}
+APB_RESET = {
+    "name": "APB reset synchronizer",
+    "port": "presetn",
+    "first": "*u_regs*u_apb_reset_sync*first_stage*",
+    "taps": ("*u_regs*u_apb_reset_sync*second_stage*",),
+}
+TEST_MODE = "test_mode"
+SCAN_PINS = ("SI", "SE")
+SEQUENTIAL = ("SDF", "DFF", "ASYNC_DFF", "DHL", "DLL", "ICG")
+BUFFERS = ("BUF", "HB", "INV")
+
+# Levels of logic a reset cone is traced through
+# The deepest cone on the stitched database (rst_n to the reset tree's flops) is 11 levels, and a cone that is still
+# open at this bound fails rather than passes.
+RESET_DEPTH = 32
 
 # Orientation by way parity and bank: ways 0 and 2 mirrored in y, north banks mirrored about x
 ORIENTATION = {(0, 0): "MY", (0, 1): "R180", (1, 0): "R0", (1, 1): "MX"}
@@ -374,6 +398,139 @@ def check_chains(block):
     report("clock gate test enable", gates and not wrong, f"{len(wrong)} of {len(gates)} clock gates have SE off scan_en" if wrong else f"every one of {len(gates)} clock gates has SE on scan_en")
 
 
+def is_sequential(inst):
+    master = inst.getMaster()
+    return master.isBlock() or master.isSequential() or master.getName().startswith(SEQUENTIAL)
+
+
+def output_nets(inst):
+    return [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+
+
+def trace_cone(nets, stop=None, only=None):
+    """Loads behind nets through combinational cells: sequential and macro pins, output ports, the stop cells, and
+    whether the cone was still open at RESET_DEPTH."""
+    cone = {"nets": {net.getName() for net in nets}, "pins": [], "ports": [], "stops": set(), "open": False}
+    frontier = list(nets)
+    for _ in range(RESET_DEPTH):
+        following = []
+        for net in frontier:
+            cone["ports"] += [term.getName() for term in net.getBTerms() if term.getIoType() != "INPUT"]
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if iterm.isOutputSignal() or iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                    continue
+                if is_sequential(inst):
+                    cone["pins"].append((inst.getName(), iterm.getMTerm().getName()))
+                    continue
+                if only is not None and not inst.getMaster().getName().startswith(only):
+                    continue
+                if stop is not None and stop(inst):
+                    cone["stops"].add(inst.getName())
+                    continue
+                for output in output_nets(inst):
+                    if output.getName() not in cone["nets"]:
+                        cone["nets"].add(output.getName())
+                        following.append(output)
+        frontier = following
+        if not frontier:
+            return cone
+    cone["open"] = True
+    return cone
+
+
+def find_flop(block, pattern, problems):
+    flops = [inst for inst in block.getInsts() if is_sequential(inst) and fnmatch.fnmatchcase(inst.getName(), pattern)]
+    if len(flops) != 1:
+        problems.append(f"{len(flops)} flops match {pattern}{': ' + ' '.join(flop.getName() for flop in flops) if flops else ''}")
+        return None
+    return flops[0]
+
+
+def data_loads(cone):
+    return sorted({inst for inst, pin in cone["pins"] if pin == "D"})
+
+
+def stray_loads(cone):
+    """Loads other than flop data and scan pins, and output ports other than scan outputs."""
+    pins = [f"{inst}/{pin}" for inst, pin in cone["pins"] if pin != "D" and pin not in SCAN_PINS]
+    ports = [port for port in cone["ports"] if not port.startswith("scan_out")]
+    return pins + ports
+
+
+def check_reset_sync(block, synchronizer):
+    name = synchronizer["name"]
+    port = synchronizer["port"]
+    problems = []
+    term = block.findBTerm(port)
+    if term is None or term.getNet() is None:
+        problems.append(f"port {port} is missing or unconnected")
+    first = find_flop(block, synchronizer["first"], problems)
+    taps = [find_flop(block, pattern, problems) for pattern in synchronizer["taps"]]
+    if problems:
+        report(name, False, "; ".join(problems))
+        return
+    second = taps[0]
+    first_outputs = output_nets(first)
+    second_outputs = output_nets(second)
+    if not first_outputs or not second_outputs:
+        report(name, False, f"{first.getName() if not first_outputs else second.getName()} drives no net")
+        return
+
+    # Trace the first stage to its loads
+    tap_names = sorted(tap.getName() for tap in taps)
+    first_cone = trace_cone(first_outputs)
+    found = data_loads(first_cone)
+    if first_cone["open"]:
+        problems.append(f"first stage cone still open after {RESET_DEPTH} levels")
+    if found != tap_names:
+        extra = [inst for inst in found if inst not in tap_names]
+        missing = [inst for inst in tap_names if inst not in found]
+        problems.append(f"first stage reaches D of {' '.join(found) or 'no flop'}"
+                        + (f", not expected: {' '.join(extra)}" if extra else "")
+                        + (f", not reached: {' '.join(missing)}" if missing else ""))
+    stray = stray_loads(first_cone)
+    if stray:
+        problems.append(f"first stage also reaches {' '.join(sorted(stray)[:5])}")
+
+    # Trace the raw reset up to the cells where it meets a stage output, which must be the test-mode bypass
+    stage_nets = trace_cone(first_outputs + second_outputs, only=BUFFERS)["nets"]
+    test_term = block.findBTerm(TEST_MODE)
+    test_nets = trace_cone([test_term.getNet()], only=BUFFERS)["nets"] if test_term and test_term.getNet() else set()
+
+    def meets_stage(inst):
+        return any(iterm.getNet() is not None and iterm.getNet().getName() in stage_nets
+                   for iterm in inst.getITerms() if not iterm.isOutputSignal())
+
+    raw_cone = trace_cone([term.getNet()], stop=meets_stage)
+    raw_found = data_loads(raw_cone)
+    if raw_cone["open"]:
+        problems.append(f"{port} cone still open after {RESET_DEPTH} levels")
+    if raw_found != [first.getName()]:
+        problems.append(f"{port} reaches D of {' '.join(raw_found[:5]) or 'no flop'} ahead of the bypass, not the first stage alone")
+    stray = stray_loads(raw_cone)
+    if stray:
+        problems.append(f"{port} also reaches {' '.join(sorted(stray)[:5])}")
+    bypass = sorted(raw_cone["stops"])
+    ungated = [cell for cell in bypass if not any(iterm.getNet() is not None and iterm.getNet().getName() in test_nets
+                                                  for iterm in block.findInst(cell).getITerms() if not iterm.isOutputSignal())]
+    if ungated:
+        problems.append(f"{port} meets the stages at {' '.join(ungated)}, which {TEST_MODE} does not select")
+
+    # Cross-check that every flop behind the bypass also sits behind a stage
+    full_cone = trace_cone([term.getNet()])
+    behind = set(data_loads(trace_cone(second_outputs))) | set(found)
+    unsynchronized = sorted(set(data_loads(full_cone)) - behind - {first.getName()})
+    if full_cone["open"]:
+        problems.append(f"{port} full cone still open after {RESET_DEPTH} levels")
+    if unsynchronized:
+        problems.append(f"{len(unsynchronized)} flops load {port} behind no stage, first {unsynchronized[0]}")
+
+    report(name, not problems, "; ".join(problems[:5]) or
+           f"{port} reaches D of {first.getName()} alone and {len(data_loads(full_cone)) - 1} more flops through the bypass"
+           f" cells {' '.join(bypass) or 'none'}; first stage reaches D of {', '.join(tap_names)} and no other flop")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed slice to its floorplan targets (run by openroad -python)")
     parser.add_argument("--floorplan", required=True)
@@ -399,6 +556,8 @@ def main():
     check_layers(placed, arguments.platform)
     _, stitched = load(arguments.scan)
     check_chains(stitched)
+    check_reset_sync(stitched, CORE_RESET)
+    check_reset_sync(stitched, APB_RESET)
 
     if failures:
         print(f"check_floorplan: {len(failures)} failed: {', '.join(failures)}", flush=True)

@@ -25,6 +25,8 @@ ITEM_KEYS = {
     "scan chains": "scan_chains",
     "full scan": "scan_chains",
     "clock gate test enable": "scan_chains",
+    "reset synchronizer": "reset_sync",
+    "APB reset synchronizer": "reset_sync",
 }
 
 
