@@ -201,12 +201,13 @@ signoff: $(FINAL_GDS) $(SCAN_DB) views
 	  [ $$own -eq 0 ] || { echo "signoff: an own check failed"; exit 1; }
 	@[ "$$(cat $(FINAL_DIR)/signoff.status)" = 0 ] || { echo "signoff: the sign-off command failed"; exit 1; }
 
-# The chain and clock gate checks on a broken chain and on a gate whose test enable is off scan_en, and the own
-# check runner on a miss that signoff/pending does not list
+# The chain and clock gate checks on a broken chain and on a gate whose test enable is off scan_en, the reset
+# synchronizer check on a flop moved onto the first stage, and the own check runner on a miss that signoff/pending
+# does not list
 check-scan-faults: $(SCAN_DB)
 	mkdir -p $(FAULTS)
 	cd $(FLOW_ROOT) && $(OPENROAD_EXE) -python -exit -no_init tests/break_scan_db.py $(SCAN_DB) --out $(FAULTS)
-	for fault in broken_chain gate_enable; do \
+	for fault in broken_chain gate_enable reset_tap; do \
 	  cd $(FLOW_ROOT) && ! $(OPENROAD_EXE) -python -exit -no_init scripts/check_floorplan.py --floorplan $(SCAN_REPLACED_DB) \
 	    --placed $(PLACE_DB) --platform $(PLATFORM_OUT) --scan $(FAULTS)/$$fault.odb > $(FAULTS)/$$fault.log 2>&1 || exit 1; \
 	  grep '^FAIL' $(FAULTS)/$$fault.log; \

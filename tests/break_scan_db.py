@@ -2,6 +2,7 @@
 # Stitched database copies with one fault each in the scan structure
 
 import argparse
+import fnmatch
 import sys
 
 import odb
@@ -36,13 +37,26 @@ def move_gate_enable(block):
     return gate.getName()
 
 
+# Move the data input of one flop outside the reset synchronizer onto its first stage's output
+def tap_first_stage(block):
+    first = next((inst for inst in block.getInsts() if fnmatch.fnmatchcase(inst.getName(), "*u_reset_sync*first_stage*")), None)
+    if first is None:
+        raise RuntimeError("the core reset synchronizer has no first stage")
+    stage = next(iterm.getNet() for iterm in first.getITerms() if iterm.isOutputSignal())
+    flop = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")
+                and "reset_sync" not in inst.getName() and not inst.getName().endswith("ready$_SDFF_PP0_"))
+    flop.findITerm("D").disconnect()
+    flop.findITerm("D").connect(stage)
+    return flop.getName()
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write scan fault copies of a stitched database")
     parser.add_argument("stitched")
-    parser.add_argument("--out", required=True, help="folder for broken_chain.odb and gate_enable.odb")
+    parser.add_argument("--out", required=True, help="folder for broken_chain.odb, gate_enable.odb and reset_tap.odb")
     arguments = parser.parse_args()
 
-    for name, fault in (("broken_chain", cut_chain), ("gate_enable", move_gate_enable)):
+    for name, fault in (("broken_chain", cut_chain), ("gate_enable", move_gate_enable), ("reset_tap", tap_first_stage)):
         database, block = load(arguments.stitched)
         where = fault(block)
         path = f"{arguments.out}/{name}.odb"
