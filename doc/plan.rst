@@ -839,19 +839,24 @@ Floorplan
 ---------
 
 The outline is sized from the synthesized cells with their scan flops and
-the eight macros, at a starting utilization of 52% and an aspect of 3:2. The
-synthesized cells take 13,868 um2, and the scan flops add 1,393 um2, since
-each of the 19,105 SDFHx1 is 0.073 um2 larger than the DFFHQNx1 that it
-replaces. With the macros' 22,344 um2 that is 37,605 um2, so the core is
-329.24 by 219.51 um, both sides rounded down to whole sites and rows. The
-core alone (72,271 um2) is under the 72,500 um2 goal for the die, so the
-margin between core and die is kept small, 2 sites (0.108 um) at the west
-and east edges and one row (0.27 um) at the south and north. The die is then
-329.454 by 220.05 um (72,496 um2). The floorplan check measures the
-utilization on the database with the scan flops in place, before the power
-grid. Runs `pass-3` to `pass-6` had a margin of 2.16 um on every side and a
-die of 74,660 um2. Run `trial-5` tried the small margin through detailed
-routing, and run `pass-7` took it to the sign-off.
+the eight macros, at a starting utilization of 52% and an aspect of 3:2, and
+the die is held within the specification's 72,500 um2. The outline was set by
+the RTL at its freeze: the synthesized cells took 13,868 um2, and the scan
+flops added 1,393 um2, since each of the 19,105 SDFHx1 is 0.073 um2 larger
+than the DFFHQNx1 that it replaces. With the macros' 22,344 um2 that is
+37,605 um2, so the core is 329.24 by 219.51 um, both sides rounded down to
+whole sites and rows. The core alone (72,271 um2) is under the 72,500 um2 goal
+for the die, so the margin between core and die is kept small, 2 sites
+(0.108 um) at the west and east edges and one row (0.27 um) at the south and
+north. The die is then 329.454 by 220.05 um (72,496 um2).
+
+The RTL of run `pass-8` synthesizes to 105,505 cells, whose area with the scan
+flops is 15,411 um2. Sized at 52%, its core would make the die about
+72,800 um2, so the floorplan stage takes one row at a time off the core until
+the die fits the goal again. That gives back the same core, and the starting
+utilization is 52.24%. The floorplan check measures the utilization on the
+database with the scan flops in place, before the power grid, and holds it
+within half a point of 52%.
 
 The macros form four way columns in the east, each with bank 0 in the south
 and bank 1 in the north. The upper macro of each column is mirrored about the
