@@ -966,4 +966,9 @@ finding or failing test that calls for it, and the testbench, mutants and
 coverage must pass again before it lands. One such change has landed, commit
 `598ff3f`: it removes the package functions `ecc_decode`, `line_index` and
 `index_line`, which the coverage report of run `pass-1` showed that no module
-calls, and leaves the netlist unchanged.
+calls, and leaves the netlist unchanged. Release 1.5 changes the RTL again,
+each change with its failing testbench case: review findings R18 and R19
+(commits `ce1a821` and `2021de4`: the parity bank, the insert order, the
+starved-bank report and the image queue's reuse of a draining entry), clearing
+writes that ignored PSTRB (`01f6d37`), and request ports that accepted a
+transfer after `rst_n` had reached the core reset synchronizer (`5fca382`).

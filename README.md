@@ -11,20 +11,16 @@ synthesis and the project's own Tcl stages after it.
 
 ![Routed slice of run pass-7: front-end band in the west, four way columns of two banks each in the east, M7 supply straps and the clock tree](doc/images/sf_slice_routed.png)
 
-This is release 1.4 of the slice, from one `make signoff` run (run `pass-7`)
-on a clean checkout of commit `acf6396` (no change and no untracked file in
-the working tree). The run found every stage up to date, since `make views`
-had built them from the same files (`runs/pass-7.rst`). The sign-off command
-ended in **SIGNOFF PASS** with 28 checks passed, and every project check
-passed, so the block is signed off at every target that the sign-off and
-the project's checks judge. `signoff run signoff/sf_slice.toml --release`
-on a clean checkout of commit `efeae1f`, which adds the recorded figures and
-the pictures, also ended in SIGNOFF PASS (29 checks passed). The walk time of review finding R12 stays a
-listed miss in `signoff/pending` (see below). Releases 1.0 (run `pass-3`),
-1.1 (run `pass-4`), 1.2 (run `pass-5`) and 1.3 (run `pass-6`) are
-superseded. The picture is the final database of that run (`make
-picture-routed`), and `doc/images/sf_slice_clock.png` shows its clock tree
-by level (`make picture-clock`).
+This checkout holds the RTL, testbench, constraints, flow and documents of
+release 1.5. Release 1.5 spreads hit writes over the banks and ways, gives
+walks and eviction notices a bounded wait under any stream of lookups, clears
+only the written byte lanes of the error registers, closes both request ports
+on the edge that asserts the core reset, feeds the power grid at the ends of
+its M7 straps, and writes hand-off constraints that read on their own. Its
+layout run (`pass-8`) had not finished its sign-off when this text was
+written, so the layout rows of the table below still give release 1.4 (run
+`pass-7`, on the RTL before these changes), and release 1.5 is not signed off.
+The picture is the final database of run `pass-7`.
 
 ## Targets and results
 
@@ -45,12 +41,14 @@ another run. Timing is extracted, with 5% OCV.
 | Modes | functional and scan shift, full scan, clock gating | 19,105 scan flops in 9 chains, 432 clock gates with `scan_en` as test enable; the shift simulation passes on every chain | `pass-7` |
 | Outline and starting utilization | about 3:2, 52% | 329.24 x 219.51 um core (1.500), 52.03% with the scan flops; die 329.454 x 220.05 um (72,496 um2) against the 72,500 um2 goal | `pass-7` |
 | Pin sides | data west, APB and scan south | met | `pass-7` |
-| Static IR drop | at most 2.5% a rail | VDD 0.31%, VSS 0.27% at 79.3 mW over the M7 pins | `pass-7` |
+| Static IR drop | at most 2.5% a rail, the block's share 2.0% | VDD 0.31%, VSS 0.27% at 79.3 mW, fed over the whole M7 straps; release 1.5 feeds only the strap ends, which OpenROAD's analysis of a trial database estimated at 1.37% and 1.35% (not signed off) | `pass-7` |
 | Stack | nothing above M7 | met in the routed database and the GDS | `pass-7` |
 | DRC and LVS | no class of error beyond a stock block's | met; the deck judged 152 of the die's 759 windows | `pass-7` |
-| Lookup latency, idle slice | at most 8 cycles | 8 | testbench `test=workload` on the RTL |
-| Lookups per cycle | at least 0.97 | 0.9752 | testbench `test=workload` on the RTL, W = 2 |
-| Allocations per cycle | at least 0.97 of W/32 | 0.0615, 0.984 of 2/32 | testbench `test=workload` on the RTL, W = 2 |
+| Lookup latency, idle slice | at most 8 cycles | 8 | testbench `test=workload`, RTL of release 1.5 |
+| Lookups per cycle, workload (filter at least 90% full, W misses in 32 lookups) | at least 0.97 | 0.9842 | testbench `test=workload`, RTL of release 1.5, W = 2 |
+| Lookups per cycle, hits that write on 200 lines filled from empty, and on 256 consecutive lines | at least 0.97 | 0.983 to 0.999, and 1.000 | testbench `test=bandwidth`, cases rate A and rate B |
+| Lookups per cycle, lines chosen so that every hit writes one bank | the stated limit, at least 0.33 | 0.344 | testbench `test=bandwidth`, case R11 |
+| Allocations per cycle | at least 0.97 of W/32 | 0.06125, 0.98 of 2/32 | testbench `test=workload`, RTL of release 1.5, W = 2 |
 
 The statement of work plans about 50,000 placed cells. The full RTL
 synthesizes to 104,208 cells at two walk contexts, the fewest allowed, and
@@ -74,10 +72,14 @@ flow from synthesis to GDS with scan insertion, the project's own core and APB
 clock trees, chain reordering, routing, the routed ECO, its Vt swaps and the patch ECO, fill and the
 hand-off views with their check. In the release run's sign-off, the rebuilt views, size, structure, design, bench, equivalence, coverage, mutants, gate-level simulation, the RTL match, crossings, DRC, LVS, placement, routing, grid, macros, corners, parasitics, slack, clocks, electrical rules, constraints, SDC, exceptions, power, static IR drop and the goals pass, and so do the project's scan shift, four-state, insertion delay and clock slew, floorplan, stack and view checks. The lock check did not apply in the release checkout, which had no locked limits beside it, and `signoff run --only lock` on the project's own checkout passed.
 
+Open:
+- the layout of release 1.5 (run `pass-8`) and its sign-off, which had not
+  finished when this text was written.
+
 Open, with its figure and cause in `signoff/pending`:
 - the walk time of review finding R12 (28.1 cycles against 24 in the
   workload). The statement of work's target, the allocation rate, is met at
-  0.984 of rated, and the RTL is frozen.
+  0.98 of rated.
 
 Weaknesses of release 1.4 that no check fails on:
 - Hold at FF has 0.4 ps of slack on the input path from `scan_in[2]`, with
@@ -102,9 +104,9 @@ Weaknesses of release 1.4 that no check fails on:
   section of `doc/plan.rst` gives the reasons why they cannot change
   behaviour at the ports.
 
-The RTL is frozen from commit `845979b`; the only change since, the removal of
-three package functions that no RTL calls, is named by the coverage report in
-its commit (see the RTL freeze section of `doc/plan.rst`).
+The RTL was frozen from commit `845979b`. Release 1.5 changes it for the
+failing testbench cases of review findings R18 and R19 and for the PSTRB and
+reset-port faults (see the RTL freeze section of `doc/plan.rst`).
 
 ## Tools
 
