@@ -131,9 +131,9 @@ faulty rule and must find its error. A run record is a file under `runs/`.
        allocation queue fills.
      - high
      - A walk must average at most 24 cycles.
-     - `+test=workload`, figure `allocations_per_cycle` (0.0615, at least
+     - `+test=workload`, figure `allocations_per_cycle` (0.06125, at least
        0.97 of 2/32). The figure `walk_cycles_mean` is printed against 24
-       without failing the run and reads 28.12, so the limit is not met.
+       without failing the run and reads 32.12, so the limit is not met.
    * - R13
      - The allocation queue does not fit the move unit's flop budget.
      - medium

@@ -1291,9 +1291,9 @@ signal slew is 0.3103 ns at SS and 0.3027 ns at FF, against 0.32 ns.
      - Figure
      - What it means for you
    * - Walk time
-     - a mean walk of 28.12 cycles in the testbench workload against
+     - a mean walk of 32.12 cycles in the testbench workload against
        24 cycles (finding R12 of the plan review)
-     - none at the ports, and the sustained allocation rate of 0.984 of rated
+     - none at the ports, and the sustained allocation rate of 0.98 of rated
        still meets its goal of 0.97
 
 The walk time is not judged by a sign-off check, so it does not stop the

@@ -77,7 +77,7 @@ Open:
   finished when this text was written.
 
 Open, with its figure and cause in `signoff/pending`:
-- the walk time of review finding R12 (28.1 cycles against 24 in the
+- the walk time of review finding R12 (32.1 cycles against 24 in the
   workload). The statement of work's target, the allocation rate, is met at
   0.98 of rated.
 
