@@ -635,10 +635,11 @@ one case of mutant 92 that its row gives, for these reasons:
        the hint can change the timing at the ports but not what the walk
        writes.
 
-`signoff run --only mutants` with the new case, in its own folder, caught 19
-of 20 mutants of the control logic, against 18 of 20 in the release run, and
-28 of 30 of the whole RTL as before (two others of that draw proved
-equivalent by the check itself). A bounded check of the write arbiter alone, outside
+On the RTL of release 1.5 (commit `e0cec38`), `signoff run --only
+mutants,coverage` caught 19 of 20 mutants of the control logic and 28 of 30
+of the whole RTL (two others of that draw proved equivalent by the check
+itself), with the survivors 24, 31 and 92 above, and coverage reached 99.7% of
+the lines and 99.1% of the branches. A bounded check of the write arbiter alone, outside
 the repository, found the original and mutated grants of mutant 31 equal by
 k-induction. The reasons for mutants 24 and 92 were worked out from the RTL
 and were not proved.
