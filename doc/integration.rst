@@ -12,6 +12,14 @@ ports and registers do is described in the interface description
 (Langholm-SF slice interface), and how the slice works is described in the
 specification (Langholm-SF slice specification).
 
+Release 1.5 changes the RTL (the bank and insert rules, the bounded wait of
+background requests, the PSTRB lanes of the error registers and the request
+ports in reset, as the interface description and the specification give
+them), feeds the power grid at the ends of its M7 straps (see Power), and
+writes hand-off constraints that read on their own (see Hand-off views). Its
+layout, run `pass-8`, had not been signed off when these notes were written,
+so every layout figure below is still that of release 1.4 and names its run.
+
 The layout described here is that of run `pass-7`, which is release 1.4 of
 the block and replaces release 1.3 (run `pass-6`). The synthesis and the core
 are those of earlier releases, but the floorplan leaves a narrower margin
