@@ -61,48 +61,58 @@ in `runs/README.rst`, with a record of each run that decided something
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`), the interface description
-(`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
-review table (`doc/design_review.rst`), the reference model and its directed
-cases, the two Murphi models (`make model`), the full RTL, the testbench (all
-16 sign-off bench items, with every reset case of the statement of work mapped
-to a run in `doc/plan.rst`; mutants and coverage pass), the four-state reset
-simulation, the constraints by mode, the seven-metal platform script, and the
-flow from synthesis to GDS with scan insertion, the project's own core and APB
-clock trees, chain reordering, routing, the routed ECO, its Vt swaps and the patch ECO, fill and the
-hand-off views with their check. In the release run's sign-off, the rebuilt views, size, structure, design, bench, equivalence, coverage, mutants, gate-level simulation, the RTL match, crossings, DRC, LVS, placement, routing, grid, macros, corners, parasitics, slack, clocks, electrical rules, constraints, SDC, exceptions, power, static IR drop and the goals pass, and so do the project's scan shift, four-state, insertion delay and clock slew, floorplan, stack and view checks. The lock check did not apply in the release checkout, which had no locked limits beside it, and `signoff run --only lock` on the project's own checkout passed.
+Closed for release 1.5: the RTL changes above with their testbench cases,
+each seen to fail on the release 1.4 RTL (rate A 0.586 and rate B 0.605
+lookups a cycle, no back-invalidation in 2,000 cycles of a one-bank query
+stream, the PSTRB lanes and the `rst_n` window); the whole bench, mutants
+(28 of 30 and 19 of 20, survivors 24, 31 and 92 as argued in the Mutants
+section of `doc/plan.rst`) and coverage (99.7% of lines, 99.1% of branches)
+on that RTL; the specification, the interface description, the review table
+(findings R18 and R19) and the integration notes for it; the power grid with
+its strap-end feed in the sign-off configuration, and the hand-off SDC of each
+mode written by `write_sdc` with its check. CI's test command passed on a
+clean checkout of commit `61dc54c`.
 
 Open:
-- the layout of release 1.5 (run `pass-8`) and its sign-off, which had not
-  finished when this text was written.
+- Run `pass-8`, the layout of release 1.5, reached detailed routing within
+  this session and was not taken through the ECO stages, fill, the views or
+  the sign-off (`runs/pass-8.rst`). Release 1.5 is therefore not signed off,
+  and the layout rows of the table above are those of release 1.4. The files
+  in `views/` are release 1.4's.
+- Setup at global route of run `pass-8` read -45.6 ps (TNS -1.43 ns) after
+  the route stage's repair, on the front end's pass logic: the hold check
+  against the move unit's locks into stage H's pass and the skid buffer's
+  clock gate, whose clock arrives early. Whether the ECO stages close it was
+  not seen.
+- The crossing check of `rst_n` fails, because the first stage of its
+  synchronizer also feeds both request ports' ready flops, so that they close
+  on the edge that asserts the core reset (`signoff/pending`; seen on the
+  stitched scan database of run `pass-8`). The floorplan check's item
+  `reset synchronizer` holds that exact structure meanwhile. A metastable
+  first stage can still let the ports and the core reset resolve a cycle
+  apart.
+- The static IR drop with the strap-end feed was estimated by OpenROAD's own
+  analysis of a trial database (1.37% and 1.35% against the block's share of
+  2.0%) and not by the sign-off.
+- The walk time of review finding R12 (32.1 cycles against 24 in the
+  workload, `signoff/pending`). The statement of work's target, the
+  allocation rate, is met at 0.98 of rated.
 
-Open, with its figure and cause in `signoff/pending`:
-- the walk time of review finding R12 (32.1 cycles against 24 in the
-  workload). The statement of work's target, the allocation rate, is met at
-  0.98 of rated.
-
-Weaknesses of release 1.4 that no check fails on:
-- Hold at FF has 0.4 ps of slack on the input path from `scan_in[2]`, with
-  the SDC's minimum input delay of 0. The flow's own timing read +3.8 ps as
-  its worst hold slack, and where it and the sign-off differ on that path
-  was not examined.
-- The die-area goal is met by the core-to-die margin (0.108 um west and
-  east, 0.27 um south and north), not by the cell area that the goal
-  assumes: the cells with scan flops take 15,261 um2, where the goal's
-  derivation takes about 14,100 um2 and a 2.16 um margin. With the small
-  margin the power grid stage left out 14 via stacks of the southmost `VSS`
-  rail under the south-edge pins (`runs/pass-7.rst`).
-- The DRC deck judges 152 of the die's 759 windows on each draw. The release
-  run's draw and a second draw with seed 7 passed, and the other windows were
-  not checked. The clock trunk is routed at 96 nm, three times
-  the minimum width, against the M6.W.3 and M7.W.3 markers that a 64 nm
-  trunk gave in release 1.2. Neither 64 nor 96 nm is a width of the
-  technology LEF's width table for M6 and M7 (32, 160, 288, 416 and 544 nm);
-  the deck and the router accept the trunk, but a chip DRC that enforces that
-  table would report its 13 nets.
-- The mutant check of the release run left three survivors, and the Mutants
-  section of `doc/plan.rst` gives the reasons why they cannot change
-  behaviour at the ports.
+Weaknesses that no check fails on:
+- The workload run's 4,000-cycle window varies with the seed, because a few
+  lookups of lines that a walk has locked wait out the walk. Over seeds 1 to
+  6 the release 1.5 RTL read 0.9842, 0.9868, 0.9898, 0.9670, 0.9820 and
+  0.9692 lookups a cycle, two of them under 0.97; the bench runs seed 1. The
+  release 1.4 RTL read 0.973 to 0.986 on the same seeds.
+- The kill of mutant 100 by the case `held bank` rests on two single cycles of
+  the starvation gaps, so a later change of that timing can leave the case
+  checking correct behaviour without exposing the mutant.
+- Of release 1.4 (run `pass-7`): hold at FF had 0.4 ps of slack on the input
+  path from `scan_in[2]`; the die-area goal is met by the core-to-die margin,
+  with 14 via stacks of the southmost `VSS` rail left out under the
+  south-edge pins; the DRC deck judged 152 of the die's 759 windows on each
+  draw; and the clock trunk's 96 nm is not a width of the technology LEF's
+  width table for M6 and M7 (`runs/pass-7.rst`).
 
 The RTL was frozen from commit `845979b`. Release 1.5 changes it for the
 failing testbench cases of review findings R18 and R19 and for the PSTRB and
@@ -126,7 +136,8 @@ It runs the reference model's self-checks, the four-state reset simulation,
 `signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage`,
 the flow through placement and chain stitching with its constraint, floorplan
 and scan checks, `signoff run --early` on the placed database, and the scan
-checks on a broken chain and a misconnected clock gate, which must fail.
+checks on a broken chain, a misconnected clock gate and a flop moved onto the
+core reset's first stage, which must fail.
 
 | Command | What it does |
 |---|---|
@@ -135,7 +146,7 @@ checks on a broken chain and a misconnected clock gate, which must fail.
 | `make gds` | chain stitching, clock tree, chain reordering, routing, the ECO, its Vt swaps and the patch ECO, fill and the GDS |
 | `make signoff` | everything above from a clean checkout, the hand-off views, `signoff run` on the whole design and the project's own checks |
 | `make views` | timing models at both corners, the abstract LEF, the SDC, both netlists, parasitics and GDS in `build/sf_slice/views/` |
-| `make check-views` | the abstract against the layout and each timing model against the flat block (`check-views-faults` on bad inputs) |
+| `make check-views` | the abstract against the layout, each timing model against the flat block, and each mode's SDC read alone against the project's (`check-views-faults` on bad inputs) |
 | `make check-faults` | the stack, clock and scan checks on bad inputs, each of which must fail |
 | `make model` | the Murphi models of the protocol and the pipeline (outside CI) |
 | `make fourstate` | the four-state reset simulation |
