@@ -1016,38 +1016,33 @@ I R / 8 at its middle, which is 74 mV (10.5%) with 31 straps a net and
 do the macros, which sit against the south and north edges and draw 72% of
 the power near the feed.
 
-.. list-table:: Power and IR drop inside the block (estimates)
+.. list-table:: Power and IR drop inside the block, sign-off checks on the routed database of run pass-8
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Workload power, functional mode, TT, 0.7 V (run `pass-7`)
-     - 79.3 mW, of which 57.4 mW in the eight macros with the sign-off
+   * - Workload power, functional mode, TT, 0.7 V
+     - 79.6 mW, of which 57.3 mW in the eight macros with the sign-off
        limits' assumption of 4 mW a macro
    * - Supply current on each of `VDD` and `VSS`
-     - 113 mA (79.3 mW at 0.7 V)
+     - 114 mA (79.6 mW at 0.7 V)
    * - Static drop inside the block, fed at the strap ends, `VDD`
-     - 1.37% (9.56 mV), at the clock buffer `clock_gap_0`,
-       (234.5, 96.7) um
+     - 1.56% (10.9 mV)
    * - Static drop inside the block, fed at the strap ends, `VSS`
-     - 1.35% (9.42 mV), at the same buffer
-   * - Static drop inside the block, fed along the whole straps, `VDD`
-     - 0.21% (1.47 mV), at the macro of bank 0
-   * - Static drop inside the block, fed along the whole straps, `VSS`
-     - 0.21% (1.46 mV), at the macro of bank 6
+     - 1.55% (10.9 mV)
    * - Left for your grid, each net
      - 0.5% (3.5 mV)
 
-These figures are estimates, and the sign-off figures of the next layout run
-will replace them. They come from OpenROAD's `analyze_power_grid`, run by
-`scripts/ir_estimate.tcl` at TT and 0.7 V with the platform's resistances,
-on a trial database of this grid with the project's clock tree. That
-database was placed by `make place` without timing-driven placement or setup
-repair, and its clock tree stage was stopped before the timing repair. The
-database has no workload activity, so the estimate gives each macro 7.175 mW
-and slows the clocks until the logic draws the workload's 21.9 mW.
+These figures come from the sign-off's power and IR checks (`signoff run
+--only power,ir,parasitics,slack`) on the routed database of run `pass-8`,
+before its ECO stages, with the strap ends as the sources. The ECO stages
+change only a few hundred cells, and the figures of the final database were
+not measured. The macros' share rests on their typical-only Liberty and on the
+assumed 4 mW a macro, and the activity comes from a simulation without cell
+delays, so glitch power is left out. An OpenROAD estimate on a trial database
+of this grid (`scripts/ir_estimate.tcl`) had read 1.37% and 1.35%.
 
-With the grid of release 1.4 (M7 every 10.8 um) on the same database, the
+With the grid of release 1.4 (M7 every 10.8 um) on that trial database, the
 analysis read 0.27% on both nets fed along the whole straps, where the
 sign-off of run `pass-7` read 0.31% and 0.27%, and 3.52% and 3.48% fed at the
 strap ends. Before the clock tree is built, each clock gate drives its flops

@@ -929,7 +929,9 @@ Fed at both ends, M7 carries nearly all of each net's current along the
 core's 219.5 um, and a 0.544 um strap has 0.74 ohm/um. In an OpenROAD
 estimate after the clock tree (`scripts/ir_estimate.tcl`, see Power in
 Langholm-SF slice integration), straps every 10.8 um dropped 3.52% and straps
-every 2.16 um, which cover half of M7, dropped 1.37%. The block routes only
+every 2.16 um, which cover half of M7, dropped 1.37%. The sign-off's IR check
+on the routed database of run `pass-8` read 1.56% on `VDD` and 1.55% on
+`VSS`, under the block's share of 2.0%. The block routes only
 a few millimetres of signal wire on M7, so the denser straps cost little
 routing.
 

@@ -137,6 +137,20 @@ below the table explain the runs that decided something.
      - 0 (router and deck)
      - 109,584
      - 16,342
+   * - `pass-8`
+     - release 1.5 RTL (parity bank, insert order, starved-bank gap, image
+       queue reuse, PSTRB lanes, port close on the first reset stage); M7
+       supply straps every 2.16 um
+     - detailed route, then the ECO stage; not taken to the sign-off in its
+       session
+     - -45.6 at global route, after its repair
+     - -1.43 at global route
+     - +5.1 at global route
+     - 0
+     - 0 (router)
+     - 105,505 synthesized
+     - not measured (39,169 um2 of design area with the macros at detailed
+       route)
    * - `trial-5`
      - frozen RTL; pass-3 core with a 0.108 and 0.27 um core-to-die margin
      - detailed route, before the ECO stages
@@ -183,3 +197,6 @@ Records
 * `pass-7.rst`: the small-margin floorplan of trial 5 through the ECO stages, the
   patch stage's query for the slowest wire of a failing path, and the
   sign-off of release 1.4.
+* `pass-8.rst`: release 1.5 from synthesis through detailed routing: the
+  RTL changes and their rates, the outline held to its die goal, the
+  strap-end power grid, and the stage-H setup miss that the clock tree left.

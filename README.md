@@ -41,7 +41,7 @@ another run. Timing is extracted, with 5% OCV.
 | Modes | functional and scan shift, full scan, clock gating | 19,105 scan flops in 9 chains, 432 clock gates with `scan_en` as test enable; the shift simulation passes on every chain | `pass-7` |
 | Outline and starting utilization | about 3:2, 52% | 329.24 x 219.51 um core (1.500), 52.03% with the scan flops; die 329.454 x 220.05 um (72,496 um2) against the 72,500 um2 goal | `pass-7` |
 | Pin sides | data west, APB and scan south | met | `pass-7` |
-| Static IR drop | at most 2.5% a rail, the block's share 2.0% | VDD 0.31%, VSS 0.27% at 79.3 mW, fed over the whole M7 straps; release 1.5 feeds only the strap ends, which OpenROAD's analysis of a trial database estimated at 1.37% and 1.35% (not signed off) | `pass-7` |
+| Static IR drop, fed at the M7 strap ends | at most 2.5% a rail, the block's share 2.0% | VDD 1.56%, VSS 1.55% at 79.6 mW (the sign-off's IR check on the routed database, before the ECO stages) | `pass-8` |
 | Stack | nothing above M7 | met in the routed database and the GDS | `pass-7` |
 | DRC and LVS | no class of error beyond a stock block's | met; the deck judged 152 of the die's 759 windows | `pass-7` |
 | Lookup latency, idle slice | at most 8 cycles | 8 | testbench `test=workload`, RTL of release 1.5 |
@@ -91,9 +91,6 @@ Open:
   `reset synchronizer` holds that exact structure meanwhile. A metastable
   first stage can still let the ports and the core reset resolve a cycle
   apart.
-- The static IR drop with the strap-end feed was estimated by OpenROAD's own
-  analysis of a trial database (1.37% and 1.35% against the block's share of
-  2.0%) and not by the sign-off.
 - The walk time of review finding R12 (32.1 cycles against 24 in the
   workload, `signoff/pending`). The statement of work's target, the
   allocation rate, is met at 0.98 of rated.
