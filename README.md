@@ -11,25 +11,30 @@ synthesis and the project's own Tcl stages after it.
 
 ![Routed slice of run pass-7: front-end band in the west, four way columns of two banks each in the east, M7 supply straps and the clock tree](doc/images/sf_slice_routed.png)
 
-This checkout holds the RTL, testbench, constraints, flow and documents of
-release 1.5. Release 1.5 spreads hit writes over the banks and ways, gives
-walks and eviction notices a bounded wait under any stream of lookups, clears
-only the written byte lanes of the error registers, closes both request ports
-on the edge that asserts the core reset, feeds the power grid at the ends of
-its M7 straps, and writes hand-off constraints that read on their own. Its
-layout run (`pass-8`) had not finished its sign-off when this text was
-written, so the layout rows of the table below still give release 1.4 (run
-`pass-7`, on the RTL before these changes), and release 1.5 is not signed off.
-The picture is the final database of run `pass-7`.
+This checkout holds release 1.5 of the RTL, testbench, constraints, flow and
+documents. Release 1.5 spreads hit writes over the banks and ways, gives walks
+and eviction notices a bounded wait under any stream of lookups, clears only
+the written byte lanes of the error registers, closes both request ports on
+the edge that asserts the core reset, feeds the power grid at the ends of its
+M7 straps, and writes hand-off constraints that read on their own. Its layout
+run, `pass-8`, went from synthesis through detailed routing and into the ECO
+stages in this session, and the sign-off's power, IR and timing checks ran on
+its routed database, but the run was not taken to the final database, the
+views or a whole sign-off (`runs/pass-8.rst`). Release 1.5 is therefore not
+signed off. The table gives run `pass-8` where it was measured and release
+1.4 (run `pass-7`, on the RTL before these changes) elsewhere, and the picture
+is the final database of run `pass-7`.
 
 ## Targets and results
 
-Every figure below is from run `pass-7` (release 1.4) unless its row names
-another run. Timing is extracted, with 5% OCV.
+Each row names the run or testbench run that measured it. Timing is
+extracted, with 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.909 ns, setup slack >= 0 | met, +6.5 ps (bank 1's write-queue slot select through way 0's write buffer into its SEC-DED parity) | `pass-7` |
+| Core clock at SS, release 1.5 | 0.909 ns, setup slack >= 0 | missed on the routed database before the ECO stages: -25.3 ps, 63 endpoints (TNS -0.45 ns), in the bank write path, the image queue's allocation and the front end's pass logic | `pass-8` |
+| Hold, release 1.5 | met | missed on the routed database before the ECO stages: -28.8 ps at FF in shift mode from `rst_n` into its synchronizer, -5.0 ps at FF in functional mode | `pass-8` |
 | Hold at FF | met | met in both modes, +0.4 ps at FF on the input path from `scan_in[2]`, +3.8 ps inside the block | `pass-7` |
 | APB clock and scan shift | 100 MHz | met; `pclk` has its own tree (root buffer at the port) | `pass-7` |
 | Clock uncertainty | 27 ps setup, 10 ps hold | in the SDC, held by `signoff` | `pass-7` |
@@ -74,16 +79,17 @@ mode written by `write_sdc` with its check. CI's test command passed on a
 clean checkout of commit `61dc54c`.
 
 Open:
-- Run `pass-8`, the layout of release 1.5, reached detailed routing within
-  this session and was not taken through the ECO stages, fill, the views or
-  the sign-off (`runs/pass-8.rst`). Release 1.5 is therefore not signed off,
-  and the layout rows of the table above are those of release 1.4. The files
-  in `views/` are release 1.4's.
-- Setup at global route of run `pass-8` read -45.6 ps (TNS -1.43 ns) after
-  the route stage's repair, on the front end's pass logic: the hold check
-  against the move unit's locks into stage H's pass and the skid buffer's
-  clock gate, whose clock arrives early. Whether the ECO stages close it was
-  not seen.
+- Run `pass-8`, the layout of release 1.5, reached the ECO stages in this
+  session and was not taken through the Vt swaps, the patch stage, fill, the
+  views or a whole sign-off. The files in `views/` are release 1.4's.
+- Setup and hold on the routed database of run `pass-8`, before the ECO
+  stages: -25.3 ps of setup at SS on 63 endpoints, in bank 0's write path, the
+  image queue's allocation in the cycle that an entry drains (through its
+  slot clock gates), and the front end's stage-H pass logic (the hold check
+  against the move unit's locks into the skid buffer's clock gate, whose clock
+  arrives early); -28.8 ps of hold at FF in shift mode from `rst_n` into its
+  synchronizer, and -5.0 ps in functional mode. Whether the ECO stages close
+  them was not seen.
 - The crossing check of `rst_n` fails, because the first stage of its
   synchronizer also feeds both request ports' ready flops, so that they close
   on the edge that asserts the core reset (`signoff/pending`; seen on the
