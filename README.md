@@ -18,7 +18,7 @@ the written byte lanes of the error registers, closes both request ports on
 the edge that asserts the core reset, feeds the power grid at the ends of its
 M7 straps, and writes hand-off constraints that read on their own. Its layout
 run, `pass-8`, went from synthesis through detailed routing and into the ECO
-stages in this session, and the sign-off's power, IR and timing checks ran on
+stages, and the sign-off's power, IR and timing checks ran on
 its routed database, but the run was not taken to the final database, the
 views or a whole sign-off (`runs/pass-8.rst`). Release 1.5 is therefore not
 signed off. The table gives run `pass-8` where it was measured and release
@@ -79,9 +79,9 @@ mode written by `write_sdc` with its check. CI's test command passed on a
 clean checkout of commit `61dc54c`.
 
 Open:
-- Run `pass-8`, the layout of release 1.5, reached the ECO stages in this
-  session and was not taken through the Vt swaps, the patch stage, fill, the
-  views or a whole sign-off. The files in `views/` are release 1.4's.
+- Run `pass-8`, the layout of release 1.5, reached the ECO stages and was
+  not taken through the Vt swaps, the patch stage, fill, the views or a
+  whole sign-off. The files in `views/` are release 1.4's.
 - Setup and hold on the routed database of run `pass-8`, before the ECO
   stages: -25.3 ps of setup at SS on 63 endpoints, in bank 0's write path, the
   image queue's allocation in the cycle that an entry drains (through its
