@@ -3,7 +3,7 @@
 Langholm-SF is one slice of the skewed-associative snoop filter of a 64-core
 server processor. The slice `sf_slice` sits beside one home agent and tracks
 8,192 lines in four ways, each way two `fakeram7_256x256` SRAM macros with four
-64-bit SEC-DED protected entries a row. It answers a lookup a cycle, makes room
+64-bit SEC-DED protected entries a row. It accepts up to a lookup a cycle, makes room
 for new lines by a breadth-first replacement walk over 16 candidates, and
 sends back-invalidations for the victims. It is built in ASAP7 on a
 seven-metal stack (M1 to M7) for 1.1 GHz, with OpenROAD-flow-scripts through
@@ -45,6 +45,7 @@ extracted, with 5% OCV.
 | SLVT share | at most 32% of cells | 16.6% (18,224 of 109,584 cells) | `pass-7` |
 | Modes | functional and scan shift, full scan, clock gating | 19,105 scan flops in 9 chains, 432 clock gates with `scan_en` as test enable; the shift simulation passes on every chain | `pass-7` |
 | Outline and starting utilization | about 3:2, 52% | 329.24 x 219.51 um core (1.500), 52.03% with the scan flops; die 329.454 x 220.05 um (72,496 um2) against the 72,500 um2 goal | `pass-7` |
+| Outline and starting utilization, release 1.5 | about 3:2, 52% | the same core and die, held to the 72,500 um2 goal; 52.24% with the scan flops | `pass-8` |
 | Pin sides | data west, APB and scan south | met | `pass-7` |
 | Static IR drop, fed at the M7 strap ends | at most 2.5% a rail, the block's share 2.0% | VDD 1.56%, VSS 1.55% at 79.6 mW (the sign-off's IR check on the routed database, before the ECO stages) | `pass-8` |
 | Stack | nothing above M7 | met in the routed database and the GDS | `pass-7` |
@@ -55,14 +56,14 @@ extracted, with 5% OCV.
 | Lookups per cycle, lines chosen so that every hit writes one bank | the stated limit, at least 0.33 | 0.344 | testbench `test=bandwidth`, case R11 |
 | Allocations per cycle | at least 0.97 of W/32 | 0.06125, 0.98 of 2/32 | testbench `test=workload`, RTL of release 1.5, W = 2 |
 
-The statement of work plans about 50,000 placed cells. The full RTL
-synthesizes to 104,208 cells at two walk contexts, the fewest allowed, and
-the final layout holds 109,584 standard cells without taps and fill (the Vt
-count of the floorplan check), because each bank
-path alone is about 5,850 cells; the Size and walk contexts section of
-`doc/plan.rst` derives the corrected planned size by unit. The runs table is
-in `runs/README.rst`, with a record of each run that decided something
-(`runs/pass-7.rst` for this release).
+The statement of work plans about 50,000 placed cells. The RTL of release
+1.5 synthesizes to 105,505 cells at two walk contexts, the fewest allowed
+(run `pass-8`), and the final layout of release 1.4 held 109,584 standard
+cells without taps and fill (the Vt count of the floorplan check), because
+each bank path alone is about 5,900 cells; the Size and walk contexts section
+of `doc/plan.rst` derives the corrected planned size by unit. The runs table
+is in `runs/README.rst`, with a record of each run that decided something
+(`runs/pass-8.rst` for release 1.5, `runs/pass-7.rst` for release 1.4).
 
 ## What is closed and what is open
 
