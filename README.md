@@ -111,6 +111,17 @@ Weaknesses that no check fails on:
 - The kill of mutant 100 by the case `held bank` rests on two single cycles of
   the starvation gaps, so a later change of that timing can leave the case
   checking correct behaviour without exposing the mutant.
+- The hand-off SDC of each mode and its check were run on a placed database
+  only, since run `pass-8` has no final database yet.
+- The clock tree stage of run `pass-8` reported a worst register clock pin
+  slew of 87.5 ps with placement parasitics (limit 60 ps on the final
+  layout), on two walk occupant flops; run `pass-4` read 52.2 ps there. The
+  final check was not reached.
+- The Murphi pipeline model keeps one row a bank and was not changed or run
+  again for the image queue's reuse of a draining entry (ordering rule 4).
+- An APB access that the core completes on the first or second `clk` edge
+  after `rst_n` falls can end without `pslverr`, where the interface says
+  that such transfers end with `pslverr`; no case tests it.
 - Of release 1.4 (run `pass-7`): hold at FF had 0.4 ps of slack on the input
   path from `scan_in[2]`; the die-area goal is met by the core-to-die margin,
   with 14 via stacks of the southmost `VSS` rail left out under the
