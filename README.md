@@ -115,8 +115,7 @@ Weaknesses that no check fails on:
   only, since run `pass-8` has no final database yet.
 - The clock tree stage of run `pass-8` reported a worst register clock pin
   slew of 87.5 ps with placement parasitics (limit 60 ps on the final
-  layout), on two walk occupant flops; run `pass-4` read 52.2 ps there. The
-  final check was not reached.
+  layout), where run `pass-4` read 52.2 ps. The final check was not reached.
 - The Murphi pipeline model keeps one row a bank and was not changed or run
   again for the image queue's reuse of a draining entry (ordering rule 4).
 - An APB access that the core completes on the first or second `clk` edge
