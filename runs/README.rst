@@ -141,11 +141,11 @@ below the table explain the runs that decided something.
      - release 1.5 RTL (parity bank, insert order, starved-bank gap, image
        queue reuse, PSTRB lanes, port close on the first reset stage); M7
        supply straps every 2.16 um
-     - detailed route, then the ECO stage; not taken to the sign-off in its
-       session
-     - -45.6 at global route, after its repair
-     - -1.43 at global route
-     - +5.1 at global route
+     - ECO stage (routed again, extracted); not taken to the Vt swaps, the
+       patch stage or the sign-off
+     - -36.3 (-45.6 at global route, -25.3 extracted before the ECO)
+     - -0.50
+     - +3.5
      - 0
      - 0 (router)
      - 105,505 synthesized

@@ -168,14 +168,23 @@ The ECO stage started on the routed database with extracted parasitics:
 
    ECO before: setup -25.3 ps (TNS -454.6 ps, 63 endpoints) at SS, hold -20.7 ps (TNS -33.4 ps, 5 endpoints) at FF, 7 and 3 slew misses at SS and FF
 
-The stage's repair then routes every net again, and its detailed route
-started from 51,849 markers. It had not finished when this record was
-written, so the stage's figures after repair were not seen.
+The stage's repair then routed every net again, from 51,849 markers down to
+none, and its own extraction gave:
+
+::
+
+   Detailed route left 0 violations and 0 antenna violations
+   ECO after: setup -36.3 ps (TNS -495.8 ps, 57 endpoints) at SS, hold 3.5 ps (TNS 0.0 ps, 0 endpoints) at FF, 0 and 0 slew misses at SS and FF
+
+Hold and the slew misses were mended, and setup came out 11 ps worse, as in
+run `pass-7`, where the same stage went from -16.6 to -22.1 ps before the Vt
+swaps and the patch stage closed it.
 
 What was not run
 ----------------
 
-The Vt swap and patch stages, fill, the final database and GDS, `make views`,
+The Vt swap and patch stages, which follow the ECO stage, fill, the final
+database and GDS, `make views`,
 the whole sign-off, its DRC, LVS, crossing, clock and electrical checks on the
 final layout, and the project's own checks on it were not run on pass 8. The
 crossing check of `rst_n` was run on the stitched scan database only, where it

@@ -80,8 +80,8 @@ mode written by `write_sdc` with its check. CI's test command passed on a
 clean checkout of commit `61dc54c`.
 
 Open:
-- Run `pass-8`, the layout of release 1.5, reached the ECO stages and was
-  not taken through the Vt swaps, the patch stage, fill, the views or a
+- Run `pass-8`, the layout of release 1.5, went through the ECO stage and
+  was not taken through the Vt swaps, the patch stage, fill, the views or a
   whole sign-off. The files in `views/` are release 1.4's.
 - Setup and hold on the routed database of run `pass-8`, before the ECO
   stages: -25.3 ps of setup at SS on 63 endpoints, in bank 0's write path, the
@@ -89,8 +89,10 @@ Open:
   slot clock gates), and the front end's stage-H pass logic (the hold check
   against the move unit's locks into the skid buffer's clock gate, whose clock
   arrives early); -28.8 ps of hold at FF in shift mode from `rst_n` into its
-  synchronizer, and -5.0 ps in functional mode. Whether the ECO stages close
-  them was not seen.
+  synchronizer, and -5.0 ps in functional mode. The ECO stage then mended
+  hold (+3.5 ps at FF) and the slew misses, and left setup at -36.3 ps on 57
+  endpoints by its own extraction; the Vt swaps and the patch stage that
+  follow it were not run.
 - The crossing check of `rst_n` fails, because the first stage of its
   synchronizer also feeds both request ports' ready flops, so that they close
   on the edge that asserts the core reset (`signoff/pending`; seen on the
