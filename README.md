@@ -17,8 +17,8 @@ and eviction notices a bounded wait under any stream of lookups, clears only
 the written byte lanes of the error registers, closes both request ports on
 the edge that asserts the core reset, feeds the power grid at the ends of its
 M7 straps, and writes hand-off constraints that read on their own. Its layout
-run, `pass-8`, went from synthesis through detailed routing and into the ECO
-stages, and the sign-off's power, IR and timing checks ran on
+run, `pass-8`, went from synthesis through detailed routing and the ECO
+stage, and the sign-off's power, IR and timing checks ran on
 its routed database, but the run was not taken to the final database, the
 views or a whole sign-off (`runs/pass-8.rst`). Release 1.5 is therefore not
 signed off. The table gives run `pass-8` where it was measured and release
@@ -33,8 +33,8 @@ extracted, with 5% OCV.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.909 ns, setup slack >= 0 | met, +6.5 ps (bank 1's write-queue slot select through way 0's write buffer into its SEC-DED parity) | `pass-7` |
-| Core clock at SS, release 1.5 | 0.909 ns, setup slack >= 0 | missed on the routed database before the ECO stages: -25.3 ps, 63 endpoints (TNS -0.45 ns), in the bank write path, the image queue's allocation and the front end's pass logic | `pass-8` |
-| Hold, release 1.5 | met | missed on the routed database before the ECO stages: -28.8 ps at FF in shift mode from `rst_n` into its synchronizer, -5.0 ps at FF in functional mode | `pass-8` |
+| Core clock at SS, release 1.5 | 0.909 ns, setup slack >= 0 | missed on the routed database before the ECO stages: -25.3 ps, 63 endpoints (TNS -0.45 ns), in the bank write path, the image queue's allocation and the front end's pass logic; -36.3 ps on 57 endpoints after the ECO stage, by its own extraction | `pass-8` |
+| Hold, release 1.5 | met | missed on the routed database before the ECO stages: -28.8 ps at FF in shift mode from `rst_n` into its synchronizer, -5.0 ps at FF in functional mode; +3.5 ps at FF after the ECO stage, by its own extraction | `pass-8` |
 | Hold at FF | met | met in both modes, +0.4 ps at FF on the input path from `scan_in[2]`, +3.8 ps inside the block | `pass-7` |
 | APB clock and scan shift | 100 MHz | met; `pclk` has its own tree (root buffer at the port) | `pass-7` |
 | Clock uncertainty | 27 ps setup, 10 ps hold | in the SDC, held by `signoff` | `pass-7` |
