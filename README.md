@@ -77,7 +77,7 @@ on that RTL; the specification, the interface description, the review table
 (findings R18 and R19) and the integration notes for it; the power grid with
 its strap-end feed in the sign-off configuration, and the hand-off SDC of each
 mode written by `write_sdc` with its check. CI's test command passed on a
-clean checkout of commit `61dc54c`.
+clean checkout of commit `7f778b0`.
 
 Open:
 - Run `pass-8`, the layout of release 1.5, went through the ECO stage and
