@@ -51,7 +51,7 @@ module sf_apb_regs (
     .reset_n(presetn),
     .test_mode(test_mode),
     .reset(apb_reset),
-    .early_reset()
+    .port_reset()
   );
 
   // Serve APB transfers

@@ -3,6 +3,7 @@
 module sf_fifo #(
   parameter int unsigned WIDTH = 8,
   parameter int unsigned DEPTH = 2,
+  parameter bit HEAD_GATE = 1'b1,
   localparam int unsigned COUNT_BITS = $clog2(DEPTH + 1)
 ) (
   input  logic                        clk,
@@ -40,6 +41,7 @@ module sf_fifo #(
   logic bypass;
   logic to_ring;
   logic head_clk;
+  logic [WIDTH-1:0] head_source;
   logic [COUNT_BITS-1:0] count_next;
 
   // Step a ring pointer
@@ -73,15 +75,27 @@ module sf_fifo #(
     end
   end
 
-  sf_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(from_ring | bypass),
-    .scan_en(scan_en),
-    .gated_clk(head_clk)
-  );
+  assign head_source = ring_empty ? push_data : ring_data[ring_head];
 
-  always_ff @(posedge head_clk) begin
-    out_data <= from_ring ? ring_data[ring_head] : push_data;
+  if (HEAD_GATE) begin : gen_head_gate
+    sf_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(from_ring | bypass),
+      .scan_en(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      out_data <= head_source;
+    end
+  end else begin : gen_head_enable
+    // Load the head through a data enable where the pop settles too late for a clock gate's enable. A head that
+    // empties may load anything, because out_valid qualifies it.
+    always_ff @(posedge clk) begin
+      if (load_head) begin
+        out_data <= head_source;
+      end
+    end
   end
 
   // Ring pointers
@@ -103,10 +117,15 @@ module sf_fifo #(
   for (genvar slot = 0; slot < RING; slot++) begin : gen_ring
     logic write;
     logic read;
+    logic load;
     logic slot_clk;
 
     assign write = to_ring & (ring_tail == POINTER_BITS'(slot));
     assign read = from_ring & (ring_head == POINTER_BITS'(slot));
+
+    // Clock the tail slot on every push, even one that bypasses to the head. A bypass needs an empty ring, so the
+    // slot holds nothing, and the enable then waits for no pop.
+    assign load = push & (ring_tail == POINTER_BITS'(slot));
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -125,7 +144,7 @@ module sf_fifo #(
 
     sf_clock_gate u_gate (
       .clk(clk),
-      .enable(write),
+      .enable(load),
       .scan_en(scan_en),
       .gated_clk(slot_clk)
     );

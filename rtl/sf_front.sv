@@ -101,6 +101,11 @@ module sf_front (
   logic [4:0] response_credit;
   logic [3:0] alloc_credit;
   logic [3:0][3:0] way_credit;
+  logic [3:0][3:0] way_kept;
+  logic [3:0][3:0] way_taken;
+  logic [4:0] response_kept;
+  logic [4:0] response_taken;
+  logic [3:0] alloc_taken;
   logic [3:0][3:0] way_available;
   logic reserving;
   logic [3:0] alloc_available;
@@ -148,7 +153,8 @@ module sf_front (
 
   sf_fifo #(
     .WIDTH(50),
-    .DEPTH(2)
+    .DEPTH(2),
+    .HEAD_GATE(1'b0)
   ) u_skid (
     .clk(clk),
     .reset(reset),
@@ -262,6 +268,15 @@ module sf_front (
   assign gap = starved_seen & (gap_wait == 2'd0);
   assign pass = a_valid & ~hold & credit_ok & ~gap;
 
+  // Count the credits both ways and let the pass select, since it settles last
+  assign response_kept = response_credit + 5'(response_transfer);
+  assign response_taken = response_kept - 5'd1;
+  assign alloc_taken = alloc_available - 4'(allocating);
+  for (genvar way = 0; way < 4; way++) begin : gen_way_next
+    assign way_kept[way] = way_available[way] - 4'(write_issue[way]);
+    assign way_taken[way] = way_kept[way] - 4'(reserving);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       response_credit <= 5'd16;
@@ -270,10 +285,10 @@ module sf_front (
         way_credit[way] <= 4'd6;
       end
     end else begin
-      response_credit <= response_credit - 5'(pass) + 5'(response_transfer);
-      alloc_credit <= alloc_available - 4'(pass & allocating);
+      response_credit <= pass ? response_taken : response_kept;
+      alloc_credit <= pass ? alloc_taken : alloc_available;
       for (int way = 0; way < 4; way++) begin
-        way_credit[way] <= way_available[way] - 4'(pass & reserving) - 4'(write_issue[way]);
+        way_credit[way] <= pass ? way_taken[way] : way_kept[way];
       end
     end
   end
@@ -291,8 +306,10 @@ module sf_front (
     logic load;
     logic stage_clk;
 
+    // Load stage 1 from any waiting lookup, not only one that passes, because the pass settles too late for a clock
+    // gate's enable. Every reader of a stage qualifies it with stage_valid.
     if (stage == 1) begin : gen_first
-      assign load = pass;
+      assign load = a_valid;
     end else begin : gen_next
       assign load = stage_valid[stage - 1];
     end

@@ -48,7 +48,7 @@ module sf_image_queue (
   logic [1:0] head_match;
   logic [1:0] hit_merge;
   logic [1:0] head_merge;
-  logic write_valid;
+  logic write_offered;
   logic [1:0] merge;
   logic [7:0] write_row;
   logic [1:0] write_slot;
@@ -102,18 +102,21 @@ module sf_image_queue (
 
   // Take the head or the hit. They never meet, because the way buffer offers a
   // head only while it holds a write of this bank, and the hit then waits there.
-  assign write_valid = head_take | (hit_valid & hit_ready);
   assign merge = head_valid ? head_merge : hit_merge;
   assign write_row = head_valid ? head_row : hit_row;
   assign write_slot = head_valid ? head_slot : hit_slot;
   assign write_code = head_valid ? head_code : hit_code;
 
+  // Merge or allocate without waiting for hit_ready or head_take. A merge or a free or draining entry is exactly
+  // what makes them true, and a head and a hit never meet, so the offered write alone decides.
+  assign write_offered = head_valid ? ~fill_valid : hit_valid;
+
   for (genvar entry = 0; entry < 2; entry++) begin : gen_merge
-    assign merge_write[entry] = write_valid & merge[entry];
+    assign merge_write[entry] = write_offered & merge[entry];
   end
 
-  assign allocate[0] = write_valid & ~(|merge) & (~valid[0] | drain[0]);
-  assign allocate[1] = write_valid & ~(|merge) & ~allocate[0] & (~valid[1] | drain[1]);
+  assign allocate[0] = write_offered & ~(|merge) & (~valid[0] | drain[0]);
+  assign allocate[1] = write_offered & ~(|merge) & valid[0] & ~drain[0] & (~valid[1] | drain[1]);
 
   // Keep an image only if no write of the row is pending. When an entry of the
   // row drains in this cycle the new entry waits for a refresh read, because

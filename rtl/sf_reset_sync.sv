@@ -1,11 +1,13 @@
 // Reset synchronizer
 
-module sf_reset_sync (
+module sf_reset_sync #(
+  parameter bit PORT_STAGE = 1'b0
+) (
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
   output logic reset,
-  output logic early_reset
+  output logic port_reset
 );
 
   logic first_stage;
@@ -17,11 +19,21 @@ module sf_reset_sync (
   end
 
   // Bypass the synchronizer in test mode so the tester controls reset directly
-  assign reset = test_mode ? ~reset_n : ~second_stage;
+  assign port_reset = test_mode ? ~reset_n : ~second_stage;
 
-  // Assert early_reset one cycle ahead of reset
-  // Flops that load early_reset act as second stages beside second_stage, with the cycle less their input logic to
-  // settle in. Only a first stage that is still unsettled at that edge can let one of them follow a cycle late.
-  assign early_reset = test_mode ? ~reset_n : ~first_stage;
+  // Delay the reset of the logic behind the ports by one edge
+  // The port ready flops load port_reset on the edge that asserts reset, so the ports close before the logic behind
+  // them is held in reset, whichever edge the first stage settles on.
+  if (PORT_STAGE) begin : gen_port_stage
+    logic third_stage;
+
+    always_ff @(posedge clk) begin
+      third_stage <= second_stage;
+    end
+
+    assign reset = test_mode ? ~reset_n : ~third_stage;
+  end else begin : gen_no_port_stage
+    assign reset = port_reset;
+  end
 
 endmodule

@@ -57,7 +57,7 @@ module sf_slice (
   localparam int unsigned REQUESTERS = CONTEXTS + 1;
 
   logic reset;
-  logic early_reset;
+  logic port_reset;
   logic port_enable;
 
   // Configuration and status
@@ -220,18 +220,18 @@ module sf_slice (
   logic move_idle;
 
   // Core reset
-  sf_reset_sync u_reset_sync (
+  sf_reset_sync #(
+    .PORT_STAGE(1'b1)
+  ) u_reset_sync (
     .clk(clk),
     .reset_n(rst_n),
     .test_mode(test_mode),
     .reset(reset),
-    .early_reset(early_reset)
+    .port_reset(port_reset)
   );
 
-  // Close the request ports one cycle ahead of the core reset
-  // The ready flops load early_reset on the edge that asserts reset, so both ports are low from the first edge at which
-  // the core logic is held in reset.
-  assign port_enable = cfg_enable & ~early_reset;
+  // Close the request ports from the synchronizer output, one edge ahead of the core reset
+  assign port_enable = cfg_enable & ~port_reset;
 
   // Register block
   sf_apb_regs u_regs (

@@ -49,8 +49,8 @@ module sf_way_writes (
   logic [2:0] bg_index;
   logic [DEPTH-1:0] load_hit;
   logic [DEPTH-1:0] load_bg;
-  logic [2:0] rank [DEPTH];
-  logic [DEPTH-1:0] younger [DEPTH];
+  logic [DEPTH-1:0] superseded;
+  logic same_pushes;
   logic [DEPTH-1:0] match0;
   logic [DEPTH-1:0] match1;
 
@@ -95,6 +95,9 @@ module sf_way_writes (
     logic [1:0] entry_slot;
     logic [63:0] entry_code;
 
+    logic hit_same;
+    logic bg_same;
+
     always_ff @(posedge clk) begin
       if (reset) begin
         valid[entry] <= 1'b0;
@@ -102,6 +105,22 @@ module sf_way_writes (
         valid[entry] <= 1'b1;
       end else if (pop & (head == entry)) begin
         valid[entry] <= 1'b0;
+      end
+    end
+
+    // Mark an entry once a younger write of its slot arrives
+    // A superseded entry still drains in order, but lookups take only the youngest write of a slot, which is then the
+    // one entry of that slot left unmarked. Its superseding write is younger, so it leaves the buffer later.
+    assign hit_same = hit_push & (bank[entry] == hit_bank) & (row[entry] == hit_row) & (slot[entry] == hit_slot);
+    assign bg_same = bg_push & (bank[entry] == bg_bank) & (row[entry] == bg_row) & (slot[entry] == bg_slot);
+
+    always_ff @(posedge clk) begin
+      if (load_hit[entry]) begin
+        superseded[entry] <= bg_push & same_pushes;
+      end else if (load_bg[entry]) begin
+        superseded[entry] <= 1'b0;
+      end else begin
+        superseded[entry] <= superseded[entry] | (valid[entry] & (hit_same | bg_same));
       end
     end
 
@@ -143,21 +162,8 @@ module sf_way_writes (
   assign has_entry1 = |(valid & bank);
   assign idle = ~(|valid);
 
-  // Age of each entry from the head
-  always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (3'(entry) >= head) begin
-        rank[entry] = 3'(entry) - head;
-      end else begin
-        rank[entry] = 3'(entry) + 3'(DEPTH) - head;
-      end
-    end
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      for (int other = 0; other < DEPTH; other++) begin
-        younger[entry][other] = rank[other] > rank[entry];
-      end
-    end
-  end
+  // Note a hit and a background write of one slot in the same cycle, where the background write is the younger
+  assign same_pushes = (hit_bank == bg_bank) & (hit_row == bg_row) & (hit_slot == bg_slot);
 
   // Match the slot being read in each bank
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_match
@@ -165,15 +171,15 @@ module sf_way_writes (
     assign match1[entry] = valid[entry] & bank[entry] & (row[entry] == lookup_row1) & (slot[entry] == lookup_slot1);
   end
 
-  // Take the youngest matching write
+  // Take the youngest matching write, the one that is not superseded
   always_comb begin
     override_code0 = '0;
     override_code1 = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (match0[entry] & ~(|(match0 & younger[entry]))) begin
+      if (match0[entry] & ~superseded[entry]) begin
         override_code0 = override_code0 | code[entry];
       end
-      if (match1[entry] & ~(|(match1 & younger[entry]))) begin
+      if (match1[entry] & ~superseded[entry]) begin
         override_code1 = override_code1 | code[entry];
       end
     end

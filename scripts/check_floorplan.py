@@ -30,13 +30,15 @@ CORE_RESET = {
     "name": "reset synchronizer",
     "port": "rst_n",
     "first": "*u_reset_sync*first_stage*",
-    "taps": ("*u_reset_sync*second_stage*", "*u_front*u_skid*ready*", "*u_evict*u_queue*ready*"),
+    "taps": ("*u_reset_sync*second_stage*",),
+    "later": ("*u_reset_sync*third_stage*",),
 }
 APB_RESET = {
     "name": "APB reset synchronizer",
     "port": "presetn",
     "first": "*u_regs*u_apb_reset_sync*first_stage*",
     "taps": ("*u_regs*u_apb_reset_sync*second_stage*",),
+    "later": (),
 }
 TEST_MODE = "test_mode"
 SCAN_PINS = ("SI", "SE")
@@ -467,14 +469,16 @@ def check_reset_sync(block, synchronizer):
         problems.append(f"port {port} is missing or unconnected")
     first = find_flop(block, synchronizer["first"], problems)
     taps = [find_flop(block, pattern, problems) for pattern in synchronizer["taps"]]
+    later = [find_flop(block, pattern, problems) for pattern in synchronizer["later"]]
     if problems:
         report(name, False, "; ".join(problems))
         return
     second = taps[0]
     first_outputs = output_nets(first)
     second_outputs = output_nets(second)
-    if not first_outputs or not second_outputs:
-        report(name, False, f"{first.getName() if not first_outputs else second.getName()} drives no net")
+    later_outputs = [net for stage in later for net in output_nets(stage)]
+    if not first_outputs or not second_outputs or len(later_outputs) < len(later):
+        report(name, False, f"{first.getName() if not first_outputs else second.getName()} or a later stage drives no net")
         return
 
     # Trace the first stage to its loads
@@ -494,7 +498,7 @@ def check_reset_sync(block, synchronizer):
         problems.append(f"first stage also reaches {' '.join(sorted(stray)[:5])}")
 
     # Trace the raw reset up to the cells where it meets a stage output, which must be the test-mode bypass
-    stage_nets = trace_cone(first_outputs + second_outputs, only=BUFFERS)["nets"]
+    stage_nets = trace_cone(first_outputs + second_outputs + later_outputs, only=BUFFERS)["nets"]
     test_term = block.findBTerm(TEST_MODE)
     test_nets = trace_cone([test_term.getNet()], only=BUFFERS)["nets"] if test_term and test_term.getNet() else set()
 
@@ -519,7 +523,7 @@ def check_reset_sync(block, synchronizer):
 
     # Cross-check that every flop behind the bypass also sits behind a stage
     full_cone = trace_cone([term.getNet()])
-    behind = set(data_loads(trace_cone(second_outputs))) | set(found)
+    behind = set(data_loads(trace_cone(second_outputs + later_outputs))) | set(found)
     unsynchronized = sorted(set(data_loads(full_cone)) - behind - {first.getName()})
     if full_cone["open"]:
         problems.append(f"{port} full cone still open after {RESET_DEPTH} levels")

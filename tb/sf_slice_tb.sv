@@ -3314,8 +3314,8 @@ module sf_slice_tb;
   endfunction
 
   // rst_n falls between the clk edges c0 and c1 while both request ports are offered a new request in every cycle. The
-  // core logic is in reset from c3, so both ports must be ready at c1 and c2 and at no edge after. The requests taken at
-  // c1 and c2 are dropped by the reset and must get no response.
+  // synchronizer output closes the ports from c4 and the core reset takes effect at c4, so both ports must be ready at
+  // c1 to c3 and at no edge after. The requests taken at c1 to c3 are dropped by the reset and must get no response.
   task automatic reset_window_case();
     string name;
     longint unsigned first_id;
@@ -3383,18 +3383,18 @@ module sf_slice_tb;
                      evt_ready_at[edge_number], lookups_taken[edge_number], notices_taken[edge_number],
                      output_valid_at[edge_number] ? string'("an output valid high") : string'("output valids low")));
     end
-    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
       if (lkp_valid_at[edge_number] !== 1'b1 || evt_valid_at[edge_number] !== 1'b1) begin
         fail($sformatf("bench: %s: a request port not offered a request at c%0d", name, edge_number));
       end
     end
     for (int edge_number = 1; edge_number <= 6; edge_number++) begin
-      if (lkp_ready_at[edge_number] !== 1'(edge_number <= 2) || evt_ready_at[edge_number] !== 1'(edge_number <= 2)) begin
-        fail($sformatf("%s: lkp_ready %b evt_ready %b at c%0d, expected %b with the core reset asserted from c2", name,
-                       lkp_ready_at[edge_number], evt_ready_at[edge_number], edge_number, 1'(edge_number <= 2)));
+      if (lkp_ready_at[edge_number] !== 1'(edge_number <= 3) || evt_ready_at[edge_number] !== 1'(edge_number <= 3)) begin
+        fail($sformatf("%s: lkp_ready %b evt_ready %b at c%0d, expected %b with the ports closed from c4", name,
+                       lkp_ready_at[edge_number], evt_ready_at[edge_number], edge_number, 1'(edge_number <= 3)));
       end
-      if (edge_number >= 4 && output_valid_at[edge_number] !== 1'b0) begin
-        fail($sformatf("%s: an output valid is high at c%0d, with the core reset asserted from c2", name, edge_number));
+      if (edge_number >= 5 && output_valid_at[edge_number] !== 1'b0) begin
+        fail($sformatf("%s: an output valid is high at c%0d, with the core reset in effect from c4", name, edge_number));
       end
     end
 
@@ -3410,14 +3410,14 @@ module sf_slice_tb;
         dropped++;
       end
     end
-    if (dropped != 2) begin
-      fail($sformatf("%s: %0d lookups taken from c1 on, expected the two of c1 and c2", name, dropped));
+    if (dropped != 3) begin
+      fail($sformatf("%s: %0d lookups taken from c1 on, expected the three of c1 to c3", name, dropped));
     end
     begin
       int refused;
       wait_registers(name, refused);
     end
-    note($sformatf("%s: the lookups taken at c1 and c2 got no response", name));
+    note($sformatf("%s: the lookups taken at c1 to c3 got no response", name));
   endtask
 
   // Resets in traffic, at their minimum length, together, and across an APB transfer
