@@ -1066,14 +1066,15 @@ to lower the resistance of the trunk's long runs. On M5 the trunk nets keep
 the default width and spacing, as every other clock net does on every layer.
 Nothing lies above M7 in the routed database or the GDS.
 
-The abstract obstructs M1 to M7 and the Vt layers over the block, so you can
-route across the block on M8 and above only. In the abstract of run `pass-7`
-the obstruction runs from (0, 0) to (329.346, 219.803) um, so a strip
-0.108 um wide along the east edge and 0.247 um wide along the north edge lies
-outside it and holds no shape of the block. The obstruction also covers the
-signal pins on M4 and M5, so your router must give a pin priority over an
-obstruction of the same macro, or it may find the pins blocked. Reach the
-west pins on M4 and the south pins on M5 from outside the die edge.
+The abstract obstructs M1 to M7 and the Vt layers over the block. These are
+every metal layer of the product, so no signal wire of the chip can cross the
+block. In the abstract of run `pass-7` the obstruction runs from (0, 0) to
+(329.346, 219.803) um, so a strip 0.108 um wide along the east edge and
+0.247 um wide along the north edge lies outside it and holds no shape of the
+block. The obstruction also covers the signal pins on M4 and M5, so your
+router must give a pin priority over an obstruction of the same macro, or it
+may find the pins blocked. Reach the west pins on M4 and the south pins on M5
+from outside the die edge.
 
 The macro halos lie inside the block and hold no rows and no cells. The block
 sets no halo around its own outline, and the margin between core and die
@@ -1216,9 +1217,22 @@ queue, and returns the core registers to their reset values. A request that
 was accepted before the reset gets no response or back-invalidation, so the
 home agent must not wait for one. The slice then initializes every entry,
 which takes 256 cycles of `clk` after the synchronizer releases the core
-domain. Until it ends, both request ports are not ready and every output
-valid is low. An APB transfer that is waiting for the core ends with
-`pslverr`, as does every new transfer until initialization has finished.
+domain.
+
+The synchronizer's output closes both request ports, and the core reset
+follows one `clk` edge later. Take c1 as the first rising edge of `clk` after
+`rst_n` falls, at which the synchronizer's first stage takes the low level.
+Both request ports are ready at c1 to c3, so a request that either port
+accepts on the first three edges is dropped with no response. The core reset
+is asserted on c3 and takes effect at c4. From c4 until initialization ends,
+both request ports are not ready, and from c5 every output valid is low. If
+the first stage takes the low level only at c2, each of these edges comes one
+later.
+
+An APB transfer still waiting for the core when the core's reset takes effect
+ends with `pslverr`. One that the core answered before then completes
+normally, and the reset then returns what it wrote to its reset value. Any new
+transfer ends with `pslverr` until initialization has finished.
 
 A reset of the APB domain alone returns the APB completer to idle and leaves
 the core and its traffic untouched. A core register access that had already
@@ -1232,8 +1246,8 @@ Technology set-up
 The block is built on a seven-metal platform that `flow/make_platform.py`
 (`make platform`) derives from the installed ASAP7 platform of
 OpenROAD-flow-scripts into `build/platform/asap7_7m/`. The layers M1 to M7
-keep the kit's own rules and GDS numbers, and a chip on the kit's full
-nine-metal stack has M8 and M9 free above the block.
+keep the kit's own rules and GDS numbers, and they make up the whole metal
+stack of the product.
 
 .. list-table::
    :header-rows: 1

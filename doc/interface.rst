@@ -278,20 +278,24 @@ that the table forbids, ends with `pslverr` high and changes nothing.
    * - 0x028
      - ERROR_LOG
      - read, write clears
-     - first error since cleared: [31] VALID, [30] UNCORRECTABLE, [12:11] way, [10:0] index
+     - first error since cleared: [31] VALID, [30] UNCORRECTABLE, [12:11] way, [10:0] index.
+       Of errors found in one cycle, the log takes the one in the lowest way,
+       and in that way the one in bank 0.
    * - 0x030
      - INJECT_LO
      - read/write
-     - mask of code bits [31:0]
+     - mask of code bits [31:0], reset 0
    * - 0x034
      - INJECT_HI
      - read/write
-     - mask of code bits [63:32]
+     - mask of code bits [63:32], reset 0
    * - 0x038
      - INJECT_CTRL
      - read/write
-     - [0] ARM. The mask is XORed into the code word of the next entry written
-       by an allocation, a move or an eviction, and ARM then reads 0.
+     - [0] ARM, reset 0. The mask is XORed into the code word of the next
+       entry written by an allocation, a move or an eviction, and ARM then
+       reads 0. In a commit that writes a moved line and the new line, the new
+       line's entry takes the mask.
 
 A write to KEY0 to KEY3 is accepted only while ENABLE is 0, IDLE is 1 and
 VALID_COUNT is 0. A write of CTRL with INIT set is accepted only while ENABLE is
@@ -311,7 +315,10 @@ ENABLE.
 
 When several reads report errors in one cycle, CORRECTED and UNCORRECTABLE
 count each of them. A single-bit error is corrected on every read of the entry
-and counted each time, until the entry is written again.
+and counted each time, until the entry is written again. Reads by lookups, by
+walks (a walk's re-read included) and by the eviction engine are counted, and
+the refresh reads of the image queues are not. A move writes the entry
+corrected.
 
 A write to CORRECTED, UNCORRECTABLE or ERROR_LOG clears the byte lanes that
 `pstrb` selects, whatever the written data. VALID and UNCORRECTABLE of
@@ -323,6 +330,8 @@ Resets
 
 Both resets are active low and may be asserted and released at any time,
 asynchronously to either clock. Each clock must run while its reset is low.
+`pclk` may stop while no APB transfer is open and neither reset is low. `clk`
+may run at any rate from that of `pclk` up to 1.1 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -343,14 +352,21 @@ asynchronously to either clock. Each clock must run while its reset is low.
        A core register access that had already begun completes, but its
        answer is dropped. Core registers and traffic are not affected.
 
-The reset synchronizer asserts the core reset on the second rising edge of
-`clk` after `rst_n` falls. A request that either port accepts on the first two
-edges is dropped with no response. From the third edge until initialization
-ends, both request ports are not ready, and from the fourth every output valid
-is low. Initialization takes 256 cycles of `clk` after the reset synchronizer
-releases the core domain. An APB transfer that is waiting for the core when
-`rst_n` falls ends with `pslverr`, and any new transfer ends with `pslverr`
-until initialization has finished.
+The output of the reset synchronizer closes both request ports, and the core
+reset follows one `clk` edge later. Take c1 as the first rising edge of `clk`
+after `rst_n` falls, at which the synchronizer's first stage takes the low
+level. Both request ports are ready at c1 to c3, so a request that either port
+accepts on the first three edges is dropped with no response. The core reset
+is asserted on c3 and takes effect at c4. From c4 until initialization ends,
+both request ports are not ready, and from c5 every output valid is low. If
+the first stage takes the low level only at c2, each of these edges comes one
+later. Initialization takes 256 cycles of `clk` after the reset synchronizer
+releases the core domain.
+
+An APB transfer still waiting for the core when the core's reset takes effect
+ends with `pslverr`. One that the core answered before then completes
+normally, and the reset then returns what it wrote to its reset value. Any new
+transfer ends with `pslverr` until initialization has finished.
 
 The APB completer opens a transfer in any cycle with PSEL high while none is
 open, so an access that starts in the first `pclk` cycle after `presetn` rises
