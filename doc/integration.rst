@@ -1230,9 +1230,11 @@ the first stage takes the low level only at c2, each of these edges comes one
 later.
 
 An APB transfer still waiting for the core when the core's reset takes effect
-ends with `pslverr`. One that the core answered before then completes
-normally, and the reset then returns what it wrote to its reset value. Any new
-transfer ends with `pslverr` until initialization has finished.
+ends with `pslverr`. One that the core answered at least two `pclk` cycles
+before then completes normally, and the reset then returns what it wrote to its
+reset value. One answered later may end either way, because the answer and the
+reset cross on separate synchronizers. Any new transfer ends with `pslverr`
+until initialization has finished.
 
 A reset of the APB domain alone returns the APB completer to idle and leaves
 the core and its traffic untouched. A core register access that had already

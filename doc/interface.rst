@@ -364,9 +364,11 @@ later. Initialization takes 256 cycles of `clk` after the reset synchronizer
 releases the core domain.
 
 An APB transfer still waiting for the core when the core's reset takes effect
-ends with `pslverr`. One that the core answered before then completes
-normally, and the reset then returns what it wrote to its reset value. Any new
-transfer ends with `pslverr` until initialization has finished.
+ends with `pslverr`. One that the core answered at least two `pclk` cycles
+before then completes normally, and the reset then returns what it wrote to its
+reset value. One answered later may end either way, because the answer and the
+reset cross on separate synchronizers. Any new transfer ends with `pslverr`
+until initialization has finished.
 
 The APB completer opens a transfer in any cycle with PSEL high while none is
 open, so an access that starts in the first `pclk` cycle after `presetn` rises

@@ -430,7 +430,13 @@ Resets and initialization
 ASAP7 scan flops have no asynchronous reset, so both clock domains use
 synchronous resets behind two-stage reset synchronizers, `rst_n` into the core
 domain and `presetn` into the APB domain. In test mode each synchronizer is
-bypassed, so the tester controls the reset directly.
+bypassed, so the tester controls the reset directly. The output of the core
+synchronizer closes both request ports, and one more flop behind it resets the
+rest of the core a `clk` edge later. The ready flops therefore load the closed
+state on the edge that asserts the core reset, and a port is never ready on an
+edge at which the logic behind it is in reset, however the first stage
+settles. No first stage of a synchronizer feeds any flop but its own second
+stage.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +446,8 @@ bypassed, so the tester controls the reset directly.
      - Why
    * - `rst_n`
      - 48 `clk` cycles and 4 `pclk` cycles
-     - two cycles of the synchronizer and every pipeline stage, and three
+     - two cycles of the synchronizer, the port stage and every pipeline
+       stage, and three
        `pclk` edges so that the APB side sees the core in reset and ends a
        waiting transfer
    * - `presetn`
@@ -475,7 +482,7 @@ for `presetn`). It falls and rises at a random point within a cycle, so its
 low time can be up to half a cycle shorter than the minimum. The bench judges
 the request ports and output valids from the fifth `clk` cycle of `rst_n` low,
 and `pready` from the third `pclk` edge of `presetn` low, which leaves room
-for the two synchronizer stages and the output flop.
+for the synchronizer stages, the core's port stage and the output flop.
 
 .. list-table::
    :header-rows: 1
@@ -502,10 +509,10 @@ for the two synchronizer stages and the output flop.
        window`
      - A new lookup and a new notice in every cycle, with both result readies
        high, while `rst_n` falls between two `clk` edges and is held at its
-       minimum. Both request ports must be ready on the first two edges after
-       the fall and on no later one, every output valid must be low from the
-       fourth, and the lookups taken on the first two edges must get no
-       response.
+       minimum. Both request ports must be ready on the first three edges
+       after the fall and on no later one, every output valid must be low
+       from the fifth, and the lookups taken on the first three edges must get
+       no response.
    * - `presetn` alone in mid-traffic
      - `+test=resets +power_up=staged +verilator+rand+reset+2`, cases
        `presetn alone in mid-traffic` and `presetn sweep`
