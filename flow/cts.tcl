@@ -398,7 +398,10 @@ estimate_parasitics -placement
 # leaf buffer at its centre, also where a gate drives fewer flops, so that every flop is the same number of
 # stages below the port. The tree builder would add a root buffer and up to two levels below each gate, which
 # took up to 110 ps below the gate in a trial.
+# A sparse net gets a leaf for every 40 um of its sinks' half-perimeter as well. In run pass-8 two gate clones with
+# 15 and 16 flops spread over about 110 um each had one leaf, which gave 94 ps and 81 ps of slew at SS.
 set leaf_size 16
+set leaf_span 40.0
 set leaves 0
 foreach name $local_nets {
   set net [$block findNet $name]
@@ -408,8 +411,15 @@ foreach name $local_nets {
       lappend sinks [list {*}[pin_location $iterm] $iterm]
     }
   }
+  if {![llength $sinks]} {
+    continue
+  }
   set sinks [lsort -real -index 1 $sinks]
-  set count [expr {int(ceil(double([llength $sinks]) / $leaf_size))}]
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [expr {max(int(ceil(double([llength $sinks]) / $leaf_size)), int(ceil($span / $leaf_span)))}]
+  set count [expr {min($count, [llength $sinks])}]
   set centres {}
   for {set cluster 0} {$cluster < $count} {incr cluster} {
     set members [lrange $sinks [expr {$cluster * [llength $sinks] / $count}] [expr {($cluster + 1) * [llength $sinks] / $count - 1}]]
