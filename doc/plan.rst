@@ -261,6 +261,17 @@ that still waits in the response queue from arriving after the
 back-invalidation of the same line, which would leave a module holding a line
 that the filter no longer tracks.
 
+The pipeline model of `make model` follows these rules cycle by cycle in two
+ways of one bank each, and one row in each bank. In it, a hit or a way-buffer
+write that meets the drain of its row's entry takes that entry as a new one in
+the same cycle, and a hit's image there is refreshed before it drains, as is
+an image whose row took a write or drained during its X cycle. Because a bank
+has one row, the model's image queue is never full, so it does not reach a
+write of another row that takes a draining entry, or a hit that a full queue
+sends to the way write buffer. The model's image also takes its other slots
+from the merged row, where the bank keeps the raw macro row, so the model does
+not show why an image whose row drained in its X cycle must be refreshed.
+
 Replacement walk
 ----------------
 

@@ -27,6 +27,7 @@ model-counterexamples:
 	$(MODEL_FAULT_PIPELINE) --name pipeline_shared_positions --set EXCLUSIVE_OWNERS=false --expect '"data"'
 	$(MODEL_FAULT_PIPELINE) --name pipeline_binv_order --set BINV_AFTER_RESPONSES=false --expect '"ownership"'
 	$(MODEL_FAULT_PIPELINE) --name pipeline_stale_image --set STALE_IMAGES_REFRESHED=false --expect '"data"'
+	$(MODEL_FAULT_PIPELINE) --name pipeline_reused_entry --set REUSED_ENTRIES_REFRESHED=false --expect '"data"'
 	$(MODEL_FAULT_PIPELINE) --name pipeline_walk_waits_at_h --set WALK_WAITS_PAST_H_ONLY=false --expect 'no stall'
 	$(MODEL_FAULT_PIPELINE) --name pipeline_holds_without_age --set HOLDS_BY_AGE=false --expect 'no stall'
 	$(MODEL_FAULT_PIPELINE) --name pipeline_evictions_ignore_locks --set EVICTIONS_RESPECT_LOCKS=false --expect '"data"'

@@ -9,6 +9,16 @@
 -- module while one is outstanding; rsp_ready low outside an allocation, and
 -- either ready low in a cycle that offers a request.
 
+-- Each bank's image queue holds the entry of its one row. A hit or a way
+-- buffer write that meets the drain of that entry takes it as a new entry in
+-- the same cycle, and a hit's image in it is refreshed before it drains, as
+-- is an image whose row took a write or drained in its X cycle. With one row
+-- the queue is never full, so the reuse of a draining entry by another row's
+-- write, and a hit sent to the way write buffer by a full queue, are not
+-- reached. A hit's image takes its other slots from the merged row, where the
+-- bank keeps the raw macro row, so in the model an image whose row drained in
+-- its X cycle would be right even without its refresh.
+
 const
   LINE_COUNT : 4;
   CONTEXTS : 2;
@@ -38,6 +48,7 @@ const
   WINDOW_UNTIL_M : true;
   BINV_READY_FREE : true;
   STALE_IMAGES_REFRESHED : true;
+  REUSED_ENTRIES_REFRESHED : true;
 
 type
   module_t : 0..1;
@@ -77,8 +88,8 @@ type
     module : module_t;
   end;
 
-  -- Stage C, with the rows read at X and whether a write entered each row's
-  -- image queue after that read
+  -- Stage C, with the rows read at X and whether each row's image queue took
+  -- a write or drained after that read
   bank_t : record
     valid : boolean;
     op : op_t;
@@ -948,7 +959,8 @@ begin
 end;
 
 procedure bank_stage(var s : state_t; var cur : state_t;
-                     var image_written : array [way_t] of boolean);
+                     var image_written : array [way_t] of boolean;
+                     var drained : array [way_t] of boolean);
 var
   a : line_t;
   hit : boolean;
@@ -1019,9 +1031,14 @@ begin
       merge_image(s, w, hit_pos, e);
     else
       -- Refresh an image that missed a write made in its X cycle, or its
-      -- drain would undo that write
+      -- drain would undo that write. An image that takes the place of its
+      -- row's draining entry is refreshed whatever its X cycle saw.
       new_image(s, w, hit_pos, e);
-      s.image_complete[w] := w = 1 | !(STALE_IMAGES_REFRESHED & cur.c.stale[w]);
+      if drained[w] then
+        s.image_complete[w] := w = 1 | !(STALE_IMAGES_REFRESHED & REUSED_ENTRIES_REFRESHED);
+      else
+        s.image_complete[w] := w = 1 | !(STALE_IMAGES_REFRESHED & cur.c.stale[w]);
+      end;
       for r : pos_t do
         if way_of(r) = w & r != hit_pos then
           s.image_value[w][r] := cur.c.read[r];
@@ -1335,6 +1352,7 @@ var
   engine_starts : boolean;
   image_grant : array [way_t] of boolean;
   image_written : array [way_t] of boolean;
+  drained : array [way_t] of boolean;
   room : array [way_t] of 0..BUFFER_DEPTH;
 begin
   cur := s;
@@ -1353,7 +1371,8 @@ begin
   -- Banks
   arbitrate(s, cur, image_grant);
   for v : way_t do
-    if image_grant[v] & cur.image_complete[v] then
+    drained[v] := image_grant[v] & cur.image_complete[v];
+    if drained[v] then
       for r : pos_t do
         if way_of(r) = v then
           s.macro[r] := cur.image_value[v][r];
@@ -1363,7 +1382,9 @@ begin
     end;
   end;
 
-  -- Hand the oldest buffered write of each way to its image queue
+  -- Hand the oldest buffered write of each way to its image queue. A write
+  -- that meets its row's drain takes the draining entry as a new one, which
+  -- has no image.
   for v : way_t do
     image_written[v] := cur.buffer_count[v] > 0;
     if cur.buffer_count[v] > 0 then
@@ -1390,9 +1411,11 @@ begin
     end;
   end;
 
-  bank_stage(s, cur, image_written);
+  bank_stage(s, cur, image_written, drained);
   if s.c.valid then
-    s.c.stale := image_written;
+    for v : way_t do
+      s.c.stale[v] := image_written[v] | drained[v];
+    end;
   end;
   result_stage(s, cur);
 
