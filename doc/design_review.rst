@@ -4,7 +4,8 @@ Plan review
 The plan was reviewed against the statement of work before design work began,
 in three passes: ordinary operation, limits and errors, and the budgets. A
 second reading of the plan added R15 to R17, and a review of the bank and
-insert rules against traffic that writes added R18 and R19. Each row gives the failing case,
+insert rules against traffic that writes added R18 and R19. A review of the
+reset rules against an `rst_n` that falls next to a `clk` edge added R20. Each row gives the failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. A testbench run is named by its plusargs as the sign-off bench
 runs it, and the case label is printed by that run as the case starts. The
@@ -205,3 +206,18 @@ faulty rule and must find its error. A run record is a file under `runs/`.
        request at least once in 20 cycles (Bank write path).
      - `+test=bandwidth`, cases `starve, walk` (back-invalidation within 400
        cycles) and `starve, notices` (at least 20 notices in 2,000 cycles).
+   * - R20
+     - `rst_n` falls just before a `clk` edge, so the first synchronizer
+       stage goes metastable and settles late. When the ready flops of both
+       request ports load that first stage directly, as they did to close on
+       the edge that asserts the core reset, they can resolve a cycle after
+       the second stage, so a lookup and a notice are accepted on the edge at
+       which the core is already in reset and are dropped.
+     - medium
+     - The synchronizer output closes both ports, and one more flop resets
+       the rest of the core a cycle later, so no first stage has a load but
+       its second stage (Resets and initialization).
+     - `+test=resets +power_up=staged +verilator+rand+reset+2`, case `rst_n
+       window` (ports ready at c1 to c3 only, three lookups dropped). The
+       sign-off's crossing check of `rst_n` and the floorplan check's item
+       `reset synchronizer`.
