@@ -107,6 +107,7 @@ module sf_bank #(
   logic x_entry;
   logic [7:0] x_row;
   logic [1:0] x_slot;
+  logic [3:0] x_slot_select;
   tag_t x_tag;
   logic [1:0] x_op;
   module_t x_module;
@@ -268,6 +269,7 @@ module sf_bank #(
   always_ff @(posedge x_clk) begin
     x_row <= main_grant ? main_row : fifo_row[fifo_read];
     x_slot <= main_grant ? main_slot : fifo_slot[fifo_read];
+    x_slot_select <= 4'b0001 << (main_grant ? main_slot : fifo_slot[fifo_read]);
     x_tag <= main_tag;
     x_op <= main_op;
     x_module <= main_module;
@@ -279,11 +281,12 @@ module sf_bank #(
   assign wb_lookup_slot = x_slot;
   assign macro_code = sram_read_data[64 * x_slot +: 64];
 
+  // Test the image queue first, since its code settles last. A way-buffer write is younger, so it still wins.
   always_comb begin
-    if (wb_override_valid) begin
-      merged_code = wb_override_code;
-    end else if (queue_override_valid) begin
+    if (queue_override_valid & ~wb_override_valid) begin
       merged_code = queue_override_code;
+    end else if (wb_override_valid) begin
+      merged_code = wb_override_code;
     end else begin
       merged_code = macro_code;
     end
@@ -410,7 +413,7 @@ module sf_bank #(
     .reset(reset),
     .scan_en(scan_en),
     .lookup_row(x_row),
-    .lookup_slot(x_slot),
+    .lookup_select(x_slot_select),
     .override_valid(queue_override_valid),
     .override_code(queue_override_code),
     .row_image(row_data),

@@ -5,7 +5,7 @@ module sf_image_queue (
   input  logic         reset,
   input  logic         scan_en,
   input  logic [7:0]   lookup_row,
-  input  logic [1:0]   lookup_slot,
+  input  logic [3:0]   lookup_select,
   output logic         override_valid,
   output logic [63:0]  override_code,
   input  logic [255:0] row_image,
@@ -211,16 +211,16 @@ module sf_image_queue (
     end
   end
 
-  // Dirty slot being read
+  // Dirty slot being read, with the slot one-hot
   for (genvar entry = 0; entry < 2; entry++) begin : gen_lookup
-    assign lookup_match[entry] = valid[entry] & (row[entry] == lookup_row) & dirty[entry][lookup_slot];
+    assign lookup_match[entry] = valid[entry] & (row[entry] == lookup_row) & (|(dirty[entry] & lookup_select));
   end
 
   always_comb begin
     override_code = '0;
     for (int entry = 0; entry < 2; entry++) begin
       for (int slot = 0; slot < 4; slot++) begin
-        if (lookup_match[entry] & (lookup_slot == 2'(slot))) begin
+        if (lookup_match[entry] & lookup_select[slot]) begin
           override_code = override_code | data[entry][slot];
         end
       end
