@@ -117,7 +117,8 @@ module sf_evict #(
 
   sf_fifo #(
     .WIDTH(48),
-    .DEPTH(4)
+    .DEPTH(4),
+    .FLAGS(1'b1)
   ) u_queue (
     .clk(clk),
     .reset(reset),

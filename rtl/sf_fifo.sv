@@ -4,6 +4,7 @@ module sf_fifo #(
   parameter int unsigned WIDTH = 8,
   parameter int unsigned DEPTH = 2,
   parameter bit HEAD_GATE = 1'b1,
+  parameter bit FLAGS = 1'b0,
   localparam int unsigned COUNT_BITS = $clog2(DEPTH + 1)
 ) (
   input  logic                        clk,
@@ -60,19 +61,30 @@ module sf_fifo #(
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
-      out_flag <= 1'b0;
-    end else if (from_ring) begin
+    end else if (from_ring | bypass) begin
       out_valid <= 1'b1;
-      out_flag <= ring_flag[ring_head] | flag_set[1 + ring_head];
-    end else if (bypass) begin
-      out_valid <= 1'b1;
-      out_flag <= push_flag;
     end else if (load_head) begin
       out_valid <= 1'b0;
-      out_flag <= 1'b0;
-    end else begin
-      out_flag <= out_flag | flag_set[0];
     end
+  end
+
+  // Entry flags, only in a queue that uses them
+  if (FLAGS) begin : gen_head_flag
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        out_flag <= 1'b0;
+      end else if (from_ring) begin
+        out_flag <= ring_flag[ring_head] | flag_set[1 + ring_head];
+      end else if (bypass) begin
+        out_flag <= push_flag;
+      end else if (load_head) begin
+        out_flag <= 1'b0;
+      end else begin
+        out_flag <= out_flag | flag_set[0];
+      end
+    end
+  end else begin : gen_no_head_flag
+    assign out_flag = 1'b0;
   end
 
   assign head_source = ring_empty ? push_data : ring_data[ring_head];
@@ -130,16 +142,27 @@ module sf_fifo #(
     always_ff @(posedge clk) begin
       if (reset) begin
         ring_valid[slot] <= 1'b0;
-        ring_flag[slot] <= 1'b0;
       end else if (write) begin
         ring_valid[slot] <= 1'b1;
-        ring_flag[slot] <= push_flag;
       end else if (read) begin
         ring_valid[slot] <= 1'b0;
-        ring_flag[slot] <= 1'b0;
-      end else begin
-        ring_flag[slot] <= ring_flag[slot] | (ring_valid[slot] & flag_set[1 + slot]);
       end
+    end
+
+    if (FLAGS) begin : gen_flag
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          ring_flag[slot] <= 1'b0;
+        end else if (write) begin
+          ring_flag[slot] <= push_flag;
+        end else if (read) begin
+          ring_flag[slot] <= 1'b0;
+        end else begin
+          ring_flag[slot] <= ring_flag[slot] | (ring_valid[slot] & flag_set[1 + slot]);
+        end
+      end
+    end else begin : gen_no_flag
+      assign ring_flag[slot] = 1'b0;
     end
 
     sf_clock_gate u_gate (

@@ -57,6 +57,7 @@ module sf_image_queue (
   logic [1:0] allocate;
   logic [1:0] fill;
   logic [1:0] lookup_match;
+  logic [1:0][63:0] entry_code;
   logic allocate_fresh;
   logic [63:0] slot_source [4];
 
@@ -216,16 +217,17 @@ module sf_image_queue (
     assign lookup_match[entry] = valid[entry] & (row[entry] == lookup_row) & (|(dirty[entry] & lookup_select));
   end
 
+  // Select each entry's slot beside the row compare, so the match gates only the last step
   always_comb begin
-    override_code = '0;
     for (int entry = 0; entry < 2; entry++) begin
+      entry_code[entry] = '0;
       for (int slot = 0; slot < 4; slot++) begin
-        if (lookup_match[entry] & lookup_select[slot]) begin
-          override_code = override_code | data[entry][slot];
-        end
+        entry_code[entry] = entry_code[entry] | (data[entry][slot] & {64{lookup_select[slot]}});
       end
     end
   end
+
+  assign override_code = (entry_code[0] & {64{lookup_match[0]}}) | (entry_code[1] & {64{lookup_match[1]}});
 
   assign override_valid = |lookup_match;
 
