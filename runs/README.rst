@@ -151,6 +151,18 @@ below the table explain the runs that decided something.
      - 105,505 synthesized
      - not measured (39,169 um2 of design area with the macros at detailed
        route)
+   * - `pass-9`
+     - release 1.5 RTL with the reset port stage and the stage-H, way-buffer
+       and image-queue relief (`f33fde0`); sparse local clock nets split
+     - clock tree and chain reordering; stopped at global route
+     - -40.4 (-19.3 at placement)
+     - -0.19
+     - +10.0 (clock tree stage, FF)
+     - not run
+     - not run
+     - 103,897 synthesized
+     - not measured (38,958 um2 of design area with the macros after the
+       clock tree)
    * - `trial-5`
      - frozen RTL; pass-3 core with a 0.108 and 0.27 um core-to-die margin
      - detailed route, before the ECO stages
@@ -200,3 +212,7 @@ Records
 * `pass-8.rst`: release 1.5 from synthesis through detailed routing: the
   RTL changes and their rates, the outline held to its die goal, the
   strap-end power grid, and the stage-H setup miss that the clock tree left.
+* `pass-9.rst`: the reset port stage and the first timing relief of release
+  1.5 through the clock tree, the split of sparse leaf nets against the clock
+  pin slew, the crossing check that now passes, and bank 0's syndrome path
+  that stopped the run.
