@@ -157,7 +157,7 @@ below the table explain the runs that decided something.
      - clock tree and chain reordering; stopped at global route
      - -40.4 (-19.3 at placement)
      - -0.19
-     - +10.0 (clock tree stage, FF)
+     - -0.4 (clock tree stage, FF, a macro data pin)
      - not run
      - not run
      - 103,897 synthesized

@@ -69,7 +69,8 @@ longer among the misses:
    u_front/u_responses/entry_flag[8]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1107.18 1120.50  -13.32 (VIOLATED)
    u_front/hit_push_seen[3]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1123.82 1130.23   -6.41 (VIOLATED)
 
-Hold repair added 3,131 buffers (run `pass-8`: 3,287).
+Hold repair added 3,131 buffers (run `pass-8`: 3,287) and left -0.4 ps at FF on
+bank 0's macro data pin `wd_in[63]`.
 
 Crossing check
 --------------
