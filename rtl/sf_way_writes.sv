@@ -97,11 +97,6 @@ module sf_way_writes (
 
     logic hit_same;
     logic bg_same;
-    logic load_bg_alone;
-    logic load_bg_after_hit;
-    logic kept_mark;
-    logic hit_mark;
-    logic no_hit_mark;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -116,18 +111,17 @@ module sf_way_writes (
     // Mark an entry once a younger write of its slot arrives
     // A superseded entry still drains in order, but lookups take only the youngest write of a slot, which is then the
     // one entry of that slot left unmarked. Its superseding write is younger, so it leaves the buffer later.
-    assign hit_same = (bank[entry] == hit_bank) & (row[entry] == hit_row) & (slot[entry] == hit_slot);
+    assign hit_same = hit_push & (bank[entry] == hit_bank) & (row[entry] == hit_row) & (slot[entry] == hit_slot);
     assign bg_same = bg_push & (bank[entry] == bg_bank) & (row[entry] == bg_row) & (slot[entry] == bg_slot);
-    assign load_bg_alone = bg_push & (tail == entry);
-    assign load_bg_after_hit = bg_push & (next_index(tail) == entry);
-
-    // Work out the next mark with and without a hit, and let hit_push select, since it settles last
-    assign kept_mark = superseded[entry] | (valid[entry] & bg_same);
-    assign hit_mark = (tail == entry) ? (bg_push & same_pushes) : (~load_bg_after_hit & (kept_mark | (valid[entry] & hit_same)));
-    assign no_hit_mark = ~load_bg_alone & kept_mark;
 
     always_ff @(posedge clk) begin
-      superseded[entry] <= hit_push ? hit_mark : no_hit_mark;
+      if (load_hit[entry]) begin
+        superseded[entry] <= bg_push & same_pushes;
+      end else if (load_bg[entry]) begin
+        superseded[entry] <= 1'b0;
+      end else begin
+        superseded[entry] <= superseded[entry] | (valid[entry] & (hit_same | bg_same));
+      end
     end
 
     sf_clock_gate u_gate (
