@@ -392,43 +392,42 @@ W = 2, and the workload then offers one lookup in 16 to an untracked line.
      - Cells
      - Flops
    * - Bank paths, 8
-     - 47,050
-     - 9,608
+     - 51,821
+     - 9,640
    * - Walk contexts, 2
-     - 16,660
+     - 16,592
      - 2,884
    * - Way write buffers, 4
-     - 15,580
-     - 1,860
+     - 14,072
+     - 1,884
    * - Move unit
-     - 12,446
-     - 2,209
+     - 12,318
+     - 2,199
    * - Front end
-     - 5,947
-     - 1,331
+     - 5,973
+     - 1,313
    * - Eviction engine
-     - 3,974
+     - 4,031
      - 601
    * - Register block
-     - 1,710
+     - 1,709
      - 410
    * - Top level, reset synchronizer and transport gates
-     - 2,138
-     - 261
+     - 2,140
+     - 262
    * - Total
-     - 105,505
-     - 19,164
+     - 108,656
+     - 19,193
 
 The figures are from the synthesis report (`units.txt`) of the RTL at W = 2,
-run `pass-8`. The first synthesis of the full RTL at W = 2 (run `pass-3`) gave
+run `pass-10`. The first synthesis of the full RTL at W = 2 (run `pass-3`) gave
 104,208 cells and 19,105 flops, before the changes that spread hit writes over
-the banks and bound background waits. In that first synthesis about 14,500 of
-the cells were inverters behind the flops' QN outputs, and 10,900 were
-buffers. Each bank path is 5,870
-to 5,920 cells,
-more than twice the plan, because the two image-queue rows, the raw row
-register and the pipeline registers alone are near the planned budget of a
-bank.
+the banks, bound background waits, add the reset port stage and shorten the
+bank's merge and the front end's pass paths. In that first synthesis about
+14,500 of the cells were inverters behind the flops' QN outputs, and 10,900
+were buffers. Each bank path is 6,395 to 6,495 cells, more than twice the
+plan, because the two image-queue rows, the raw row register and the pipeline
+registers alone are near the planned budget of a bank.
 
 The planned size is therefore about 105,000 synthesized cells at W = 2, not
 the 50,000 of the statement of work, and the ceiling on synthesized cells is
@@ -869,11 +868,12 @@ for the die, so the margin between core and die is kept small, 2 sites
 (0.108 um) at the west and east edges and one row (0.27 um) at the south and
 north. The die is then 329.454 by 220.05 um (72,496 um2).
 
-The RTL of run `pass-8` synthesizes to 105,505 cells, whose area with the scan
-flops is 15,411 um2. Sized at 52%, its core would make the die about
-72,800 um2, so the floorplan stage takes one row at a time off the core until
+The RTL of run `pass-10` synthesizes to 108,656 cells, whose area with the
+scan flops is 15,588 um2. Sized at 52%, its core would make the die about
+73,200 um2, so the floorplan stage takes one row at a time off the core until
 the die fits the goal again. That gives back the same core, and the starting
-utilization is 52.24%. The floorplan check measures the utilization on the
+utilization is 52.49%, which leaves the RTL 0.01 point of room under the
+floorplan check's limit. The floorplan check measures the utilization on the
 database with the scan flops in place, before the power grid, and holds it
 within half a point of 52%.
 
@@ -992,4 +992,8 @@ each change with its failing testbench case: review findings R18 and R19
 (commits `ce1a821` and `2021de4`: the parity bank, the insert order, the
 starved-bank report and the image queue's reuse of a draining entry), clearing
 writes that ignored PSTRB (`01f6d37`), and request ports that accepted a
-transfer after `rst_n` had reached the core reset synchronizer (`5fca382`).
+transfer after `rst_n` had reached the core reset synchronizer (`5fca382`,
+then the port stage of review finding R20 in `4fc2e75`). The timing misses of
+runs `pass-8` and `pass-9` called for the changes of commits `4fc2e75`,
+`5d255ee`, `ae61705` and `d694f5f`, which leave every port's behaviour and
+every testbench figure unchanged.
