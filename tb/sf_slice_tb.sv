@@ -2904,6 +2904,11 @@ module sf_slice_tb;
     longint unsigned mark;
     longint unsigned binv_cycle;
     int offered;
+    logic [34:0] walk_misses[2];
+    logic [34:0] held_line;
+    logic [34:0] queries[8];
+    longint unsigned walk_lookup;
+    longint unsigned aged_lookups[3];
     random_keys();
 
     // R7: back-invalidations held across commits with a lookup of a victim waiting
@@ -2949,6 +2954,60 @@ module sf_slice_tb;
     if (model.expected_victims.size() != 0) begin
       fail("R7: a predicted back-invalidation did not arrive");
     end
+
+    // Aged notice in the ring
+    note("case aged notice in the ring: a notice in each ring slot while 200 lookups pass, then queries of their lines");
+    for (int i = 0; i < 2; i++) begin
+      build_walk($sformatf("aged notice neighbourhood %0d", i), 0, 1'b0, 2, 1);
+      walk_misses[i] = walk_line;
+      held_line = walk_occupants[1];
+    end
+
+    // Lock the first walk's victim, then stop the second walk at its choice with its positions locked. A victim's lock
+    // holds lookups but not the engine, which holds only on locked positions, and those of the first walk are free again.
+    binv_hold_low = 1'b1;
+    walk_lookup = lookup(READ_SHARED, model.random_module(), walk_misses[0]);
+    wait_lookup(walk_lookup, "aged notice in the ring");
+    cycles(100);
+    walk_lookup = lookup(READ_SHARED, model.random_module(), walk_misses[1]);
+    wait_lookup(walk_lookup, "aged notice in the ring");
+    cycles(100);
+
+    // Fill the engine with a notice at a locked position, the queue head with a second and the ring with three more.
+    // The ring's pointers carry over from earlier traffic, so every slot takes a notice.
+    mark = evictions_accepted;
+    evict(model.member_module(model.holders_of(held_line)), held_line);
+    evict(model.member_module(model.holders_of(misses[3])), misses[3]);
+    for (int i = 0; i < 3; i++) begin
+      evict(model.member_module(model.holders_of(misses[i])), misses[i]);
+    end
+    while (evictions_accepted < mark + 5) begin
+      @(posedge clk);
+    end
+
+    // Pass 200 queries of other lines, so that the ring notices' mark is more than 128 lookups older than the last queries
+    foreach (queries[i]) begin
+      queries[i] = model.free_line();
+    end
+    for (int i = 0; i < 200; i++) begin
+      void'(lookup(QUERY, model.random_module(), queries[i % 8]));
+    end
+    foreach (aged_lookups[i]) begin
+      aged_lookups[i] = lookup(QUERY, model.random_module(), misses[i]);
+    end
+    while (!lookup_records[aged_lookups[0]].accepted) begin
+      @(posedge clk);
+    end
+    cycles(100);
+    foreach (aged_lookups[i]) begin
+      if (lookup_records[aged_lookups[i]].responded) begin
+        fail($sformatf("aged notice in the ring: %s answered while an older notice of its line was queued",
+                       describe(aged_lookups[i])));
+      end
+    end
+    note($sformatf("aged notice in the ring: %s waits behind its notice", describe(aged_lookups[0])));
+    binv_hold_low = 1'b0;
+    drain("aged notice in the ring");
 
     // Response queue full
     note("case response queue full: rsp_ready low, lookups stop, nothing is lost");
