@@ -619,6 +619,16 @@ the old walk, so the predicted back-invalidation never arrives. The kill
 rests on that exact cycle, and a later change of the pipeline's timing would
 leave the case checking correct behaviour without exposing the mutant.
 
+The `+test=backpressure` run ends with the case `aged notice in the ring`,
+which catches the mutant that clears the eviction queue's aged flags outside
+reset (mutant 5 of the release 1.5 draw). With `binv_ready` held low, a
+second walk stops at its choice with its level-one positions locked, the
+engine holds a notice of one of them, and three notices fill the queue's ring.
+After 200 queries of other lines, queries of the three notices' lines must
+wait behind them, because the 8-bit distance to their marks no longer tells
+their age and only the sticky flag does. The mutated flag touches one ring
+slot, so the case fills all three.
+
 The other three survivors change no behaviour at the ports, apart from the
 one case of mutant 92 that its row gives, for these reasons:
 
@@ -633,8 +643,8 @@ one case of mutant 92 that its row gives, for these reasons:
        of its choice, which is one of them, and the other requesters carry
        other identifier bits, so identifier 7 never returns on bank 2 and the
        compare is false in both versions.
-   * - 31, `write_pointer` bit 0 held at 1 in the move unit's write
-       arbiter
+   * - 30 (31 in the release 1.3 draw), `write_pointer` bit 0 held at 1 in
+       the move unit's write arbiter
      - The pointer is reset to 0 and follows a one-hot grant, so it is 0, 1
        or 2. At 0 the other branch is taken, at 1 the bit is already set, and
        at 2 requester 0's distance goes from 1 to 0, which leaves the
@@ -652,13 +662,17 @@ one case of mutant 92 that its row gives, for these reasons:
        the hint can change the timing at the ports but not what the walk
        writes.
 
-On the RTL of release 1.5 (commit `e0cec38`), `signoff run --only
-mutants,coverage` caught 19 of 20 mutants of the control logic and 28 of 30
+On the RTL of run `pass-10` (commit `d694f5f`), `signoff run --only
+mutants,coverage` caught 19 of 20 mutants of the control logic and 27 of 30
 of the whole RTL (two others of that draw proved equivalent by the check
-itself), with the survivors 24, 31 and 92 above, and coverage reached 99.7% of
-the lines and 99.1% of the branches. A bounded check of the write arbiter alone, outside
-the repository, found the original and mutated grants of mutant 31 equal by
-k-induction. The reasons for mutants 24 and 92 were worked out from the RTL
+itself), with the survivors 5, 24, 30 and 92, and coverage reached 99.7% of
+the lines and 99.1% of the branches. With the case `aged notice in the ring`
+the bench fails on mutant 5 (a query answered with the presence from before
+its notice), and the other runs still catch the two mutants that the
+`backpressure` run caught before the case was added (27 and 99); the whole
+mutant check was not run again with it. A bounded check of the write arbiter
+alone, outside the repository, found the original and mutated grants of
+mutant 30 equal by k-induction. The reasons for mutants 24 and 92 were worked out from the RTL
 and were not proved.
 
 Clocks and modes
