@@ -770,7 +770,10 @@ same enable, for each further region that holds any of its flops, so every
 local tree starts at one tap. The free-running flops of each region are driven
 by group buffers of up to 64 flops, which stand where a clock gate would.
 Every flop is then a tap, a tap cluster, a gate or group buffer and a leaf
-below the trunk. The tree builder is not used: in a trial, its tree below a
+below the trunk. A local net gets a leaf buffer for every 16 flops and for
+every 40 um of its flops' half-perimeter, whichever gives more, each leaf at
+the centre of its flops, so that a gate clone whose few flops are spread over
+its region does not drive them through one long leaf net (run `pass-9`). The tree builder is not used: in a trial, its tree below a
 tap and its root buffer and two levels below a gate took 85 ps and up to
 110 ps, against 20 to 36 ps for each of the stages that replace them.
 
