@@ -163,6 +163,19 @@ below the table explain the runs that decided something.
      - 103,897 synthesized
      - not measured (38,958 um2 of design area with the macros after the
        clock tree)
+   * - `pass-10`
+     - release 1.5 RTL with the bank merge relief and without unused FIFO
+       flags (`d694f5f`)
+     - detailed route; the ECO stage was running at the time of writing
+     - -32.2 extracted before the ECO (-29.1 at global route after repair,
+       -1.9 at placement, -0.4 after the clock tree)
+     - -0.27
+     - -13.6 extracted before the ECO
+     - 0
+     - 0 (router)
+     - 108,656 synthesized
+     - not measured (39,196 um2 of design area with the macros at detailed
+       route)
    * - `trial-5`
      - frozen RTL; pass-3 core with a 0.108 and 0.27 um core-to-die margin
      - detailed route, before the ECO stages
@@ -216,3 +229,6 @@ Records
   1.5 through the clock tree, the split of sparse leaf nets against the clock
   pin slew, the crossing check that now passes, and bank 0's syndrome path
   that stopped the run.
+* `pass-10`: release 1.5 with the bank merge relief through detailed routing:
+  the first start that broke the utilization target, the placement, clock
+  tree and global-route figures, and what was not run.

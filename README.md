@@ -14,16 +14,16 @@ synthesis and the project's own Tcl stages after it.
 This checkout holds release 1.5 of the RTL, testbench, constraints, flow and
 documents. Release 1.5 spreads hit writes over the banks and ways, gives walks
 and eviction notices a bounded wait under any stream of lookups, clears only
-the written byte lanes of the error registers, closes both request ports on
-the edge that asserts the core reset, feeds the power grid at the ends of its
-M7 straps, and writes hand-off constraints that read on their own. Its layout
-run, `pass-8`, went from synthesis through detailed routing and the ECO
-stage, and the sign-off's power, IR and timing checks ran on
-its routed database, but the run was not taken to the final database, the
-views or a whole sign-off (`runs/pass-8.rst`). Release 1.5 is therefore not
-signed off. The table gives run `pass-8` where it was measured and release
-1.4 (run `pass-7`, on the RTL before these changes) elsewhere, and the picture
-is the final database of run `pass-7`.
+the written byte lanes of the error registers, closes both request ports from
+the output of the core reset synchronizer one edge before the core reset,
+feeds the power grid at the ends of its M7 straps, and writes hand-off
+constraints that read on their own. Its layout run `pass-10` went through detailed routing with no violation,
+and its ECO stage was running when this release was written
+(`runs/pass-10.rst`). No run of release 1.5 has reached the final database,
+the views or a whole sign-off, so release 1.5 is not signed off. The table
+gives runs `pass-8` to `pass-10` where they measured release 1.5, and release
+1.4 (run `pass-7`, on the RTL before these changes) elsewhere. The picture is
+the final database of run `pass-7`.
 
 ## Targets and results
 
@@ -33,21 +33,24 @@ extracted, with 5% OCV.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.909 ns, setup slack >= 0 | met, +6.5 ps (bank 1's write-queue slot select through way 0's write buffer into its SEC-DED parity) | `pass-7` |
-| Core clock at SS, release 1.5 | 0.909 ns, setup slack >= 0 | missed on the routed database before the ECO stages: -25.3 ps, 63 endpoints (TNS -0.45 ns), in the bank write path, the image queue's allocation and the front end's pass logic; -36.3 ps on 57 endpoints after the ECO stage, by its own extraction | `pass-8` |
-| Hold, release 1.5 | met | missed on the routed database before the ECO stages: -28.8 ps at FF in shift mode from `rst_n` into its synchronizer, -5.0 ps at FF in functional mode; +3.5 ps at FF after the ECO stage, by its own extraction | `pass-8` |
+| Core clock at SS, release 1.5 | 0.909 ns, setup slack >= 0 | missed on the routed database before the ECO stages, by the ECO stage's extraction: -32.2 ps, 39 endpoints (TNS -0.27 ns), on bank 3's parity, the image queues' slot clock gates, way 0's write buffer entry gates and bank 1's syndrome; -1.9 ps at placement with ideal clocks and -0.4 ps after the clock tree | `pass-10` |
+| Core clock at SS, release 1.5 before the last RTL relief | 0.909 ns, setup slack >= 0 | missed on the routed database of run `pass-8`: -25.3 ps, 63 endpoints, and -36.3 ps after its ECO stage by its own extraction; -40.4 ps on 20 endpoints after the clock tree of run `pass-9` (bank 0's syndrome) | `pass-8`, `pass-9` |
+| Hold, release 1.5 | met | missed on the routed database before the ECO stages: -13.6 ps at FF, 10 endpoints (the ECO stage repairs hold); 86 and 108 data slew misses at SS and FF there | `pass-10` |
 | Hold at FF | met | met in both modes, +0.4 ps at FF on the input path from `scan_in[2]`, +3.8 ps inside the block | `pass-7` |
 | APB clock and scan shift | 100 MHz | met; `pclk` has its own tree (root buffer at the port) | `pass-7` |
 | Clock uncertainty | 27 ps setup, 10 ps hold | in the SDC, held by `signoff` | `pass-7` |
 | Port budgets | 364 ps, 455 ps on back-invalidation, 4 ns on APB | in the SDC; port register skew 28.9 ps at SS (limit 45.45 ps) | `pass-7` |
 | Core insertion delay | at most 350 ps | 323.9 ps at SS (mean 285.7 ps, skew 73.9 ps) and 238.4 ps at FF, both modes | `pass-7` |
 | Clock pin slew | at most 60 ps | 42.5 ps at TT, 48.8 ps at SS | `pass-7` |
+| Clock pin slew, release 1.5 | at most 60 ps | missed on run `pass-8`'s layout after its Vt swaps: 93.9 ps at SS, 32 pins over 60 ps (`scripts/check_clock.tcl` on the swapped database with the ECO stage's parasitics); with sparse leaf nets split, the clock tree stage estimates 47.5 ps with placement parasitics, not yet measured on a final layout | `pass-8`, `pass-10` |
+| Clock-domain crossings, release 1.5 | every crossing by a declared scheme | passed, 6 of 6, on the stitched scan database (`reset/rst_n` failed on run `pass-8`'s) | `pass-9` |
 | Data slew | at most 0.32 ns | met, 0.3103 ns at worst (SS) | `pass-7` |
 | SLVT share | at most 32% of cells | 16.6% (18,224 of 109,584 cells) | `pass-7` |
 | Modes | functional and scan shift, full scan, clock gating | 19,105 scan flops in 9 chains, 432 clock gates with `scan_en` as test enable; the shift simulation passes on every chain | `pass-7` |
 | Outline and starting utilization | about 3:2, 52% | 329.24 x 219.51 um core (1.500), 52.03% with the scan flops; die 329.454 x 220.05 um (72,496 um2) against the 72,500 um2 goal | `pass-7` |
-| Outline and starting utilization, release 1.5 | about 3:2, 52% | the same core and die, held to the 72,500 um2 goal; 52.24% with the scan flops | `pass-8` |
+| Outline and starting utilization, release 1.5 | about 3:2, 52% | the same core and die, held to the 72,500 um2 goal; 52.49% with the scan flops, 0.01 point inside the floorplan check's limit | `pass-10` |
 | Pin sides | data west, APB and scan south | met | `pass-7` |
-| Static IR drop, fed at the M7 strap ends | at most 2.5% a rail, the block's share 2.0% | VDD 1.56%, VSS 1.55% at 79.6 mW (the sign-off's IR check on the routed database, before the ECO stages) | `pass-8` |
+| Static IR drop, fed at the M7 strap ends | at most 2.5% a rail, the block's share 2.0% | VDD 1.56%, VSS 1.55% at 79.6 mW (the sign-off's IR check on run `pass-8`'s routed database, before the ECO stages; not measured on a later layout) | `pass-8` |
 | Stack | nothing above M7 | met in the routed database and the GDS | `pass-7` |
 | DRC and LVS | no class of error beyond a stock block's | met; the deck judged 152 of the die's 759 windows | `pass-7` |
 | Lookup latency, idle slice | at most 8 cycles | 8 | testbench `test=workload`, RTL of release 1.5 |
@@ -57,49 +60,48 @@ extracted, with 5% OCV.
 | Allocations per cycle | at least 0.97 of W/32 | 0.06125, 0.98 of 2/32 | testbench `test=workload`, RTL of release 1.5, W = 2 |
 
 The statement of work plans about 50,000 placed cells. The RTL of release
-1.5 synthesizes to 105,505 cells at two walk contexts, the fewest allowed
-(run `pass-8`), and the final layout of release 1.4 held 109,584 standard
+1.5 synthesizes to 108,656 cells at two walk contexts, the fewest allowed
+(run `pass-10`), and the final layout of release 1.4 held 109,584 standard
 cells without taps and fill (the Vt count of the floorplan check), because
-each bank path alone is about 5,900 cells; the Size and walk contexts section
+each bank path alone is about 6,400 cells; the Size and walk contexts section
 of `doc/plan.rst` derives the corrected planned size by unit. The runs table
 is in `runs/README.rst`, with a record of each run that decided something
-(`runs/pass-8.rst` for release 1.5, `runs/pass-7.rst` for release 1.4).
+(`runs/pass-8.rst` to `runs/pass-10.rst` for release 1.5,
+`runs/pass-7.rst` for release 1.4).
 
 ## What is closed and what is open
 
 Closed for release 1.5: the RTL changes above with their testbench cases,
-each seen to fail on the release 1.4 RTL (rate A 0.586 and rate B 0.605
-lookups a cycle, no back-invalidation in 2,000 cycles of a one-bank query
-stream, the PSTRB lanes and the `rst_n` window); the whole bench, mutants
-(28 of 30 and 19 of 20, survivors 24, 31 and 92 as argued in the Mutants
-section of `doc/plan.rst`) and coverage (99.7% of lines, 99.1% of branches)
-on that RTL; the specification, the interface description, the review table
-(findings R18 and R19) and the integration notes for it; the power grid with
-its strap-end feed in the sign-off configuration, and the hand-off SDC of each
-mode written by `write_sdc` with its check. CI's test command passed on a
-clean checkout of commit `7f778b0`.
+each seen to fail on the RTL before it (rate A 0.586 and rate B 0.605 lookups
+a cycle, no back-invalidation in 2,000 cycles of a one-bank query stream, the
+PSTRB lanes, and the `rst_n` window, now with the ports ready on the first
+three edges only); the sign-off's crossing check of `rst_n`, which passes
+with the port stage (run `pass-9`); the whole bench, mutants and coverage on
+the RTL of run `pass-10` (19 of 20 control mutants and 28 of 30 of the whole
+RTL, survivors 24, 30 and 92 as argued in the Mutants section of
+`doc/plan.rst`, the aged-flag mutant caught by the new case `aged notice in
+the ring`; coverage 99.7% of lines and 99.1% of branches); the Murphi
+pipeline model with the image queue's reuse of a draining entry (`make
+model` passes, and `make model-counterexamples` finds all 18 faulty rules);
+the specification, the interface description, the review table (findings R18
+to R20) and the integration notes; the power grid with its strap-end feed in
+the sign-off configuration, and the hand-off SDC of each mode written by
+`write_sdc` with its check. CI's test command passed on a clean checkout of
+commit `d03329f`; the commits after it change documents and run records only.
 
 Open:
-- Run `pass-8`, the layout of release 1.5, went through the ECO stage and
-  was not taken through the Vt swaps, the patch stage, fill, the views or a
-  whole sign-off. The files in `views/` are release 1.4's.
-- Setup and hold on the routed database of run `pass-8`, before the ECO
-  stages: -25.3 ps of setup at SS on 63 endpoints, in bank 0's write path, the
-  image queue's allocation in the cycle that an entry drains (through its
-  slot clock gates), and the front end's stage-H pass logic (the hold check
-  against the move unit's locks into the skid buffer's clock gate, whose clock
-  arrives early); -28.8 ps of hold at FF in shift mode from `rst_n` into its
-  synchronizer, and -5.0 ps in functional mode. The ECO stage then mended
-  hold (+3.5 ps at FF) and the slew misses, and left setup at -36.3 ps on 57
-  endpoints by its own extraction; the Vt swaps and the patch stage that
-  follow it were not run.
-- The crossing check of `rst_n` fails, because the first stage of its
-  synchronizer also feeds both request ports' ready flops, so that they close
-  on the edge that asserts the core reset (`signoff/pending`; seen on the
-  stitched scan database of run `pass-8`). The floorplan check's item
-  `reset synchronizer` holds that exact structure meanwhile. A metastable
-  first stage can still let the ports and the core reset resolve a cycle
-  apart.
+- Run `pass-10`, the layout of release 1.5, went through detailed routing
+  (no violation) and was in its ECO stage when this release was written.
+  The Vt swaps, the patch stage, fill, the final database, the views and a
+  whole sign-off were not run, so setup, hold, clock slew and insertion
+  delay, IR drop, DRC, LVS and the stack check of release 1.5 stand
+  unmeasured on a final layout. On the routed database the ECO stage's
+  extraction read -32.2 ps of setup on 39 endpoints (bank 3's parity, the
+  image queues' slot clock gates, whose clocks arrive about 100 ps ahead of
+  the flops', way 0's write buffer entry gates and bank 1's syndrome), -13.6
+  ps of hold and 86 and 108 slew misses, which its repair was working on.
+- The files in `views/` are release 1.4's, because no layout of release 1.5
+  has reached its final database.
 - The walk time of review finding R12 (32.1 cycles against 24 in the
   workload, `signoff/pending`). The statement of work's target, the
   allocation rate, is met at 0.98 of rated.
@@ -107,22 +109,31 @@ Open:
 Weaknesses that no check fails on:
 - The workload run's 4,000-cycle window varies with the seed, because a few
   lookups of lines that a walk has locked wait out the walk. Over seeds 1 to
-  6 the release 1.5 RTL read 0.9842, 0.9868, 0.9898, 0.9670, 0.9820 and
-  0.9692 lookups a cycle, two of them under 0.97; the bench runs seed 1. The
-  release 1.4 RTL read 0.973 to 0.986 on the same seeds.
-- The kill of mutant 100 by the case `held bank` rests on two single cycles of
-  the starvation gaps, so a later change of that timing can leave the case
-  checking correct behaviour without exposing the mutant.
+  6 the release 1.5 RTL of run `pass-8` read 0.9842, 0.9868, 0.9898, 0.9670,
+  0.9820 and 0.9692 lookups a cycle, two of them under 0.97; the bench runs
+  seed 1. The seeds were not run again on the RTL of run `pass-10`.
+- The kill of mutant 100 of the release 1.3 draw by the case `held bank`
+  rests on two single cycles of the starvation gaps, so a later change of
+  that timing can leave the case checking correct behaviour without exposing
+  the mutant.
+- The case `aged notice in the ring` was seen to catch the mutated flag of one
+  ring slot only, the one that the draw chose. It needs the second miss to
+  take the walk context that holds the first walk's victim lock; if that
+  changes, the case fails with a message that blames the order of the
+  notices.
 - The hand-off SDC of each mode and its check were run on a placed database
-  only, since run `pass-8` has no final database yet.
-- The clock tree stage of run `pass-8` reported a worst register clock pin
-  slew of 87.5 ps with placement parasitics (limit 60 ps on the final
-  layout), where run `pass-4` read 52.2 ps. The final check was not reached.
-- The Murphi pipeline model keeps one row a bank and was not changed or run
-  again for the image queue's reuse of a draining entry (ordering rule 4).
-- An APB access that the core completes on the first or second `clk` edge
-  after `rst_n` falls can end without `pslverr`, where the interface says
-  that such transfers end with `pslverr`; no case tests it.
+  only, since no layout of release 1.5 has a final database yet.
+- The starting utilization of 52.49% leaves 0.01 point under the floorplan
+  check's limit, so any RTL change that adds area must take it from
+  elsewhere or the outline must grow past the die-area goal.
+- The Murphi pipeline model keeps one row a bank, so it checks the image
+  queue's reuse of a draining entry only for a write of that entry's own row;
+  reuse by another row's write when the queue is full is not reached, and
+  because its images come from the merged row it does not check the refresh
+  after a drain in the X cycle.
+- The interface's statement that an APB transfer answered at least two `pclk`
+  cycles before the core reset takes effect completes normally was read from
+  `sf_apb_completer` and was not simulated.
 - Of release 1.4 (run `pass-7`): hold at FF had 0.4 ps of slack on the input
   path from `scan_in[2]`; the die-area goal is met by the core-to-die margin,
   with 14 via stacks of the southmost `VSS` rail left out under the
@@ -131,8 +142,9 @@ Weaknesses that no check fails on:
   width table for M6 and M7 (`runs/pass-7.rst`).
 
 The RTL was frozen from commit `845979b`. Release 1.5 changes it for the
-failing testbench cases of review findings R18 and R19 and for the PSTRB and
-reset-port faults (see the RTL freeze section of `doc/plan.rst`).
+failing testbench cases of review findings R18 and R19, for the PSTRB fault,
+for the reset port faults (finding R20), and for the setup misses of runs
+`pass-8` and `pass-9` (see the RTL freeze section of `doc/plan.rst`).
 
 ## Tools
 
