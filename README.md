@@ -15,15 +15,15 @@ This checkout holds release 1.5 of the RTL, testbench, constraints, flow and
 documents. Release 1.5 spreads hit writes over the banks and ways, gives walks
 and eviction notices a bounded wait under any stream of lookups, clears only
 the written byte lanes of the error registers, closes both request ports from
-the output of the core reset synchronizer one edge before the core reset,
-feeds the power grid at the ends of its M7 straps, and writes hand-off
-constraints that read on their own. Its layout run `pass-10` went through detailed routing with no violation,
-and its ECO stage was running when this release was written
-(`runs/pass-10.rst`). No run of release 1.5 has reached the final database,
-the views or a whole sign-off, so release 1.5 is not signed off. The table
-gives runs `pass-8` to `pass-10` where they measured release 1.5, and release
-1.4 (run `pass-7`, on the RTL before these changes) elsewhere. The picture is
-the final database of run `pass-7`.
+the output of the core reset synchronizer one edge before the core reset, feeds
+the power grid at the ends of its M7 straps, and writes hand-off constraints
+that read on their own. Its layout run `pass-10` went through detailed routing
+with no violation, and its ECO stage was running when this release was written
+(`runs/pass-10.rst`). No run of release 1.5 has reached the final database, the
+views or a whole sign-off, so release 1.5 is not signed off. The table gives
+runs `pass-8` to `pass-10` where they measured release 1.5, and release 1.4
+(run `pass-7`, on the RTL before these changes) elsewhere. The picture is the
+final database of run `pass-7`.
 
 ## Targets and results
 
