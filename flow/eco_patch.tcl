@@ -94,12 +94,31 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpo
   if {[dict exists $split_nets $net]} {
     continue
   }
-  dict set split_nets $net [list [get_full_name [get_cells -of_objects $worst_load]] $worst_wire]
+  dict set split_nets $net [list [get_full_name [get_cells -of_objects $worst_load]] $worst_wire wire]
+}
+
+# Split the far loads off each net that misses the slew limit at SS in the same way
+# In run pass-10 one net of bank 2's image queue kept 352 ps at its far loads after the ECO stage's route, since that
+# stage repairs the design rules before the route, on the old wires. The pin with the worst slew names the net.
+utl::teeStringBegin
+report_check_types -max_slew -violators -scenes slow
+set slew_report [utl::teeStringEnd]
+foreach {line pin_name limit slew} [regexp -all -inline -line {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)\s*$} $slew_report] {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 813 "the slew report names $pin_name, which the timer does not find"
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {[dict exists $split_nets $net]} {
+    continue
+  }
+  regsub {/[^/]+$} $pin_name {} load_name
+  dict set split_nets $net [list $load_name $slew slew]
 }
 
 set split_buffers {}
 foreach {name entry} $split_nets {
-  lassign $entry load_name wire
+  lassign $entry load_name wire kind
   set net [$block findNet [string map {[ \\[ ] \\]} $name]]
   set critical [$block findInst [string map {[ \\[ ] \\]} $load_name]]
   if {[$net getFirstOutput] eq "NULL"} {
@@ -147,8 +166,8 @@ foreach {name entry} $split_nets {
   $buffer setPlacementStatus PLACED
   lappend split_buffers $buffer
   lappend changed [$net getName] [$far_net getName]
-  puts [format "Moved %d of %d loads of %s (%.1f ps of wire to %s) to %s behind %s" [llength $far] [llength $loads] \
-    [$net getName] $wire $load_name [$far_net getName] $buffer_name]
+  puts [format "Moved %d of %d loads of %s (%.1f ps of %s at %s) to %s behind %s" [llength $far] [llength $loads] \
+    [$net getName] $wire $kind $load_name [$far_net getName] $buffer_name]
 }
 puts "Added [llength $split_buffers] buffers on the slowest wires of the failing paths"
 
@@ -358,9 +377,9 @@ foreach buffer $split_buffers {
 # Summarize the patch
 set summary [open $patch_dir/patch_changes.txt w]
 puts $summary "# Written by flow/eco_patch.tcl from [file tail $build_dir]/swap/swapped.odb"
-puts $summary "\nBuffers added on the slowest wire of a failing path: [llength $split_buffers]"
+puts $summary "\nBuffers added on the slowest wire of a failing path or a net over the slew limit: [llength $split_buffers]"
 foreach {name entry} $split_nets {
-  puts $summary [format "  %s, %.1f ps of wire to %s" $name [lindex $entry 1] [lindex $entry 0]]
+  puts $summary [format "  %s, %.1f ps of %s at %s" $name [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
 }
 puts $summary "V1 keep-outs added to the clock gates: $keepouts"
 puts $summary "Nets routed again: every net"
