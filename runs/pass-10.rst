@@ -120,13 +120,59 @@ slot clock gates (the allocation of a draining entry, with the gate's clock
 about 100 ps ahead of the flops') and way 0's write buffer entry gates. The
 slew misses grew from 7 and 3 to 86 and 108, which was not examined.
 
+ECO, Vt swap and patch stages
+-----------------------------
+
+The ECO stage's repair and full route (0 violations after the route) gave,
+by its own extraction:
+
+::
+
+   ECO after: setup -19.3 ps (TNS -267.8 ps, 48 endpoints) at SS, hold 4.3 ps (TNS 0.0 ps, 0 endpoints) at FF, 13 and 14 slew misses at SS and FF
+
+The Vt swap stage left -19.4 ps (TNS -139.2 ps). The slew misses were one
+net of bank 2's image queue, 352.6 ps at its far loads. A `repair_design`
+call added to the patch stage crashed the timer in the following
+`find_timing_paths` and saw only one miss, so the patch stage now splits the
+far loads of every net over the slew limit the way it splits the slowest
+wire of a failing path (commit `321941c`). Its route converged to no
+violation, and 20 Vt swaps followed:
+
+::
+
+   Patch routed: setup -25.1 ps (TNS -199.7 ps, 22 endpoints) at SS, hold 1.7 ps (0 endpoints) at FF, 0 and 0 slew misses at SS and FF
+   Patch after: setup -10.7 ps (TNS -31.3 ps, 6 endpoints) at SS, hold 1.7 ps (0 endpoints) at FF, 0 and 0 slew misses at SS and FF
+
+The six misses are clock-gate enables: slot gates of the image queues of
+banks 0 and 1 and way 0's write-buffer entry gates. Their gate clocks come
+from the trunk taps about 130 ps ahead of the launching flops' clocks, and
+the gate's enable setup is about 75 ps at SS.
+
+Sign-off timing on the final database
+-------------------------------------
+
+Fill, the final database, the GDS and `make views` followed. The
+sign-off's slack, clocks, electrical, sdc and constrained groups ran on the
+final database in 63 minutes:
+
+::
+
+   FAIL  slack        31 of 36 items passed, 2518 s
+         fail setup/func/SS: -0.010676 ns (at least 0), gen_bank[0].u_bank/last_valid$_SDFF_PP0_/QN to gen_bank[0].u_bank/u_queue/gen_entry[0].gen_slot[0].u_gate/u_cell/ENA; 6 of 40953 endpoints miss, by 0.03126 ns in all
+         fail hold/func/FF: -0.005473 ns (at least 0), scan_in[3] to u_move/u_alloc/entry_data[777]$_DFF_P_/SI; 2 of 40898 endpoints miss, by 0.01027 ns in all
+   FAIL  clocks       13 of 16 items passed, 3778 s
+         fail port_skew/func/SS/core_clk: 0.048461 ns (at most 0.04545), gen_bank[4].u_bank/last_code[6]$_DFF_P_/CLK at 0.2278, mean 0.2762; 2 of 422 port registers over
+   PASS  electrical   13 of 13 items passed, 2516 s
+   PASS  sdc          23 of 23 items passed, 3778 s
+   PASS  constrained  19 of 19 items passed, 3778 s
+
+The hold miss from `scan_in[3]` also reads -2.2 ps at TT, and in the shift
+mode as in the functional one. The three misses stand in `signoff/pending`.
+
 What was not run
 ----------------
 
-The ECO stage's repair and route were running when this record was written,
-and the Vt swap and
-patch stages, fill, the final database and GDS, `make views`, the whole
-sign-off with its DRC, LVS, timing, clock, IR and electrical checks, and the
-project's own checks on the final layout were not run on this pass. The
-figures above are the flow's own, with placement or global-route parasitics
-where the text says so.
+The whole `make signoff` of this layout, with its DRC, LVS, IR, power,
+crossing, equivalence and gate-level checks, the project's clock-slew,
+insertion-delay, scan-shift, floorplan, stack and view checks, and a CI
+rehearsal of the commits after `d03329f` were not run.

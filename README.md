@@ -17,12 +17,15 @@ and eviction notices a bounded wait under any stream of lookups, clears only
 the written byte lanes of the error registers, closes both request ports from
 the output of the core reset synchronizer one edge before the core reset, feeds
 the power grid at the ends of its M7 straps, and writes hand-off constraints
-that read on their own. Its layout run `pass-10` went through detailed routing
-with no violation, and its ECO stage was running when this release was written
-(`runs/pass-10.rst`). No run of release 1.5 has reached the final database, the
-views or a whole sign-off, so release 1.5 is not signed off. The table gives
-runs `pass-8` to `pass-10` where they measured release 1.5, and release 1.4
-(run `pass-7`, on the RTL before these changes) elsewhere. The picture is the
+that read on their own. Its layout run `pass-10` reached the final database,
+the GDS and the views, which are committed in `views/`. The sign-off's timing
+groups on that database fail on setup (-10.7 ps at SS on six clock-gate
+enables), hold (-5.5 ps at FF from `scan_in[3]`) and port register skew
+(48.5 ps against 45.45 ps), as `signoff/pending` lists, so release 1.5 is not
+signed off. The whole `make signoff` of release 1.5, with its DRC, LVS, IR,
+crossing, clock-slew and view checks, was not run (`runs/pass-10.rst`). The
+table gives run `pass-10` where it measured release 1.5, and release 1.4 (run
+`pass-7`, on the RTL before these changes) elsewhere. The picture is the
 final database of run `pass-7`.
 
 ## Targets and results
@@ -33,9 +36,8 @@ extracted, with 5% OCV.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.909 ns, setup slack >= 0 | met, +6.5 ps (bank 1's write-queue slot select through way 0's write buffer into its SEC-DED parity) | `pass-7` |
-| Core clock at SS, release 1.5 | 0.909 ns, setup slack >= 0 | missed on the routed database before the ECO stages, by the ECO stage's extraction: -32.2 ps, 39 endpoints (TNS -0.27 ns), on bank 3's parity, the image queues' slot clock gates, way 0's write buffer entry gates and bank 1's syndrome; -1.9 ps at placement with ideal clocks and -0.4 ps after the clock tree | `pass-10` |
-| Core clock at SS, release 1.5 before the last RTL relief | 0.909 ns, setup slack >= 0 | missed on the routed database of run `pass-8`: -25.3 ps, 63 endpoints, and -36.3 ps after its ECO stage by its own extraction; -40.4 ps on 20 endpoints after the clock tree of run `pass-9` (bank 0's syndrome) | `pass-8`, `pass-9` |
-| Hold, release 1.5 | met | missed on the routed database before the ECO stages: -13.6 ps at FF, 10 endpoints (the ECO stage repairs hold); 86 and 108 data slew misses at SS and FF there | `pass-10` |
+| Core clock at SS, release 1.5 | 0.909 ns, setup slack >= 0 | missed on the final database: -10.7 ps, 6 of 40,953 endpoints, on clock-gate enables of the image queues and way 0's write buffer | sign-off timing groups, `pass-10` |
+| Hold, release 1.5 | met | missed on the final database: -5.5 ps at FF, -2.2 ps at TT, from `scan_in[3]`, both modes; port register skew 48.5 ps against 45.45 ps | sign-off timing groups, `pass-10` |
 | Hold at FF | met | met in both modes, +0.4 ps at FF on the input path from `scan_in[2]`, +3.8 ps inside the block | `pass-7` |
 | APB clock and scan shift | 100 MHz | met; `pclk` has its own tree (root buffer at the port) | `pass-7` |
 | Clock uncertainty | 27 ps setup, 10 ps hold | in the SDC, held by `signoff` | `pass-7` |
@@ -90,18 +92,14 @@ the sign-off configuration, and the hand-off SDC of each mode written by
 commit `d03329f`; the commits after it change documents and run records only.
 
 Open:
-- Run `pass-10`, the layout of release 1.5, went through detailed routing
-  (no violation) and was in its ECO stage when this release was written.
-  The Vt swaps, the patch stage, fill, the final database, the views and a
-  whole sign-off were not run, so setup, hold, clock slew and insertion
-  delay, IR drop, DRC, LVS and the stack check of release 1.5 stand
-  unmeasured on a final layout. On the routed database the ECO stage's
-  extraction read -32.2 ps of setup on 39 endpoints (bank 3's parity, the
-  image queues' slot clock gates, whose clocks arrive about 100 ps ahead of
-  the flops', way 0's write buffer entry gates and bank 1's syndrome), -13.6
-  ps of hold and 86 and 108 slew misses, which its repair was working on.
-- The files in `views/` are release 1.4's, because no layout of release 1.5
-  has reached its final database.
+- Release 1.5 on the final database of run `pass-10`, by the sign-off's
+  slack, clocks, electrical, sdc and constrained groups: setup -10.7 ps at SS
+  on six clock-gate enables (the image-queue slot gates of banks 0 and 1 and
+  way 0's write-buffer entry gates, whose gate clocks arrive about 130 ps ahead
+  of the launching flops'), hold -5.5 ps at FF and -2.2 ps at TT from
+  `scan_in[3]` in both modes, and two port registers 48.5 ps from the mean
+  against 45.45 ps. Electrical, sdc and constrained passed. The other checks
+  of the sign-off and the project's own checks were not run on this layout.
 - The walk time of review finding R12 (32.1 cycles against 24 in the
   workload, `signoff/pending`). The statement of work's target, the
   allocation rate, is met at 0.98 of rated.
@@ -121,8 +119,8 @@ Weaknesses that no check fails on:
   take the walk context that holds the first walk's victim lock; if that
   changes, the case fails with a message that blames the order of the
   notices.
-- The hand-off SDC of each mode and its check were run on a placed database
-  only, since no layout of release 1.5 has a final database yet.
+- The views of run `pass-10`, each mode's SDC among them, were written by
+  `make views`; `make check-views` was not run on them.
 - The starting utilization of 52.49% leaves 0.01 point under the floorplan
   check's limit, so any RTL change that adds area must take it from
   elsewhere or the outline must grow past the die-area goal.
