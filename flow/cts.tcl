@@ -60,8 +60,7 @@ foreach inst [$block getInsts] {
 puts "Took [dict size $macro_pins] macro clock pins off their clock nets"
 
 # Swap every clock gate for the SLVT gate of eight times the drive
-# Each gate drives the leaf buffers of its local tree over up to 100 um of wire, which gave the x4 gate over 100 ps
-# of slew in a trial.
+# Each gate and each of its copies below drives a leaf cluster of flops, as a leaf buffer does.
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set gates 0
 foreach inst [$block getInsts] {
@@ -393,16 +392,22 @@ foreach tap [concat [dict keys $taps] tap_apb] {
 puts "Drove the clock gates and group buffers from $clusters tap buffers"
 estimate_parasitics -placement
 
-# Local trees: one level of leaf buffers below every clock gate and group buffer
-# The sinks of each local net are cut into clusters of about 16 around k-means centres, and each cluster gets a
-# leaf buffer at its centre, also where a gate drives fewer flops, so that every flop is the same number of
-# stages below the port. The tree builder would add a root buffer and up to two levels below each gate, which
-# took up to 110 ps below the gate in a trial.
+# Local trees: one level of leaf buffers below every group buffer, and one clock gate for every leaf of a gate
+# The sinks of each local net are cut into clusters of about 16 around k-means centres. Below a group buffer each
+# cluster gets a leaf buffer at its centre, also where the buffer drives fewer flops, so that every flop is the
+# same number of stages below the port. The tree builder would add a root buffer and up to two levels below each
+# gate, which took up to 110 ps below the gate in a trial.
 # A sparse net gets a leaf for every 40 um of its sinks' half-perimeter as well. In run pass-8 two gate clones with
 # 15 and 16 flops spread over about 110 um each had one leaf, which gave 94 ps and 81 ps of slew at SS.
+# A clock gate is copied to the centre of each of its clusters and drives the flops there itself, and a buffer in
+# its place drives the copies. A gate above its leaf buffers took its clock about 130 ps ahead of its flops in run
+# pass-10, and its enable, launched from flops of that late clock, missed setup by up to 10.7 ps at SS. A gate at the
+# leaf is only its own delay ahead of its flops.
 set leaf_size 16
 set leaf_span 40.0
 set leaves 0
+set gate_feeds 0
+set gate_leaves 0
 foreach name $local_nets {
   set net [$block findNet $name]
   set sinks {}
@@ -449,6 +454,40 @@ foreach name $local_nets {
         [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]]
     }
   }
+  set driver [net_driver $net]
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    lassign [pin_location [$driver findITerm CLK]] x y
+    set feed [add_clock_buffer clock_gate_$gate_feeds BUFx12f_ASAP7_75t_SL $x $y [[$driver findITerm CLK] getNet]]
+    [$driver findITerm CLK] disconnect
+    [$driver findITerm CLK] connect $feed
+    incr gate_feeds
+    set index 0
+    dict for {cluster members} $assigned {
+      lassign [lindex $centres $index] x y
+      if {$index == 0} {
+        set gate $driver
+      } else {
+        set gate [odb::dbInst_create $block [$driver getMaster] [$driver getName]_leaf$index 0 [$driver getModule]]
+        foreach pin {ENA SE} {
+          [$gate findITerm $pin] connect [[$driver findITerm $pin] getNet]
+        }
+        [$gate findITerm CLK] connect $feed
+        set gated [odb::dbNet_create $block ${name}_leaf$index]
+        $gated setSigType CLOCK
+        [$gate findITerm GCLK] connect $gated
+        foreach member $members {
+          set iterm [lindex $member 2]
+          $iterm disconnect
+          $iterm connect $gated
+        }
+        incr gate_leaves
+      }
+      $gate setLocation [expr {round($x * $dbu) - [[$gate getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+    continue
+  }
   set index 0
   dict for {cluster members} $assigned {
     lassign [lindex $centres $index] x y
@@ -463,7 +502,8 @@ foreach name $local_nets {
     incr index
   }
 }
-puts "Drove the flops through $leaves leaf buffers"
+puts "Drove the free-running flops through $leaves leaf buffers"
+puts "Fed $gate_feeds clock gates through buffers in their place, and added $gate_leaves copies at their leaves"
 
 # Time the built tree
 set ::clock_tree_built 1

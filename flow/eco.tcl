@@ -155,7 +155,19 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin 25 -repair_tns 100
+
+# Repair the input paths from the ports to 10 ps more hold slack than the rest
+# In run pass-10 the sign-off's extraction read the path from scan_in[3] at -5.5 ps at FF, at least 7.2 ps less than
+# the patch stage's own extraction, which left every hold path at +1.7 ps or more. The outside delay is lowered for
+# the repair only.
+set core_inputs [get_ports {lkp_valid lkp_addr* lkp_op* lkp_module* evt_valid evt_addr* evt_module* rsp_ready binv_ready
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set apb_inputs [get_ports {psel penable pwrite paddr* pwdata* pstrb* pprot* scan_in[8]}]
+set_input_delay {*}$::core_outside -min -10 $core_inputs
+set_input_delay {*}$::apb_outside -min -10 $apb_inputs
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+set_input_delay {*}$::core_outside -min 0 $core_inputs
+set_input_delay {*}$::apb_outside -min 0 $apb_inputs
 repair_design -slew_margin 5
 global_connect
 report_elapsed "Repair"

@@ -142,6 +142,80 @@ dict for {domain order} $ordered {
   }
 }
 
+# Flops behind the data ports, through the port buffers
+proc data_port_flops {} {
+  global block
+  set flops {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(lkp|evt|rsp|binv)_} [$bterm getName]]} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] || [$bterm getIoType] ne "INPUT" && [$iterm isOutputSignal]} {
+          if {[string match SDFH* $master]} {
+            lappend flops $inst
+          } elseif {[string match BUF* $master]} {
+            lappend nets [[$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# Put a flop that takes its clock with the data port registers at each end of every core chain
+# The first and last flops of a chain are port registers of scan_in and scan_out, held to the same skew from the
+# mean arrival as the data ports'. In run pass-10 the first flop of chain 7 took its clock 48.5 ps ahead of that
+# mean at SS, against 45.45 ps. Each end takes the flop of its chain nearest the end among those within 10 ps of
+# the data port registers' mean arrival at SS, or else the flop nearest that arrival. A synchronizer's two stages
+# stay together.
+estimate_parasitics -placement
+set port_arrivals [lmap flop [data_port_flops] {get_property [sta::find_pin [$flop getName]/CLK] arrival_max_rise}]
+if {![llength $port_arrivals]} {
+  utl::error FLW 239 "found no data port register"
+}
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+puts [format "Data port registers: %d, mean clock arrival %.1f ps at SS" [llength $port_arrivals] $port_mean]
+dict for {index chain} $chains {
+  if {[dict get $chain domain] ne "core"} {
+    continue
+  }
+  foreach end {first last} {
+    set members [dict get $chain members]
+    set position [expr {$end eq "first" ? 0 : [llength $members] - 1}]
+    lassign [[lindex $members $position] getLocation] end_x end_y
+    set best ""
+    for {set i 0} {$i < [llength $members]} {incr i} {
+      set flop [lindex $members $i]
+      if {[string match *first_stage* [$flop getName]] || ($i > 0 && [string match *first_stage* [[lindex $members [expr {$i - 1}]] getName]])} {
+        continue
+      }
+      set offset [expr {abs([get_property [sta::find_pin [$flop getName]/CLK] arrival_max_rise] - $port_mean)}]
+      lassign [$flop getLocation] x y
+      set key [list [expr {$offset > 10.0}] [expr {$offset > 10.0 ? $offset : abs($x - $end_x) + abs($y - $end_y)}]]
+      if {$best eq "" || [lindex $key 0] < [lindex $best 0] || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+        set best [list {*}$key $i $offset]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 240 "chain $index has no flop for its $end end"
+    }
+    lassign $best - - chosen offset
+    set flop [lindex $members $chosen]
+    set members [lreplace $members $chosen $chosen]
+    set members [expr {$end eq "first" ? [linsert $members 0 $flop] : [concat $members [list $flop]]}]
+    dict set chains $index members $members
+    puts [format "Chain %d %s flop %s, %.1f ps from the mean" $index $end [$flop getName] $offset]
+  }
+}
+
 # Restitch: each SI from the flop before it, the scan output from the last flop
 dict for {index chain} $chains {
   set previous [dict get $chain input]
