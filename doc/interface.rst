@@ -131,16 +131,17 @@ idle slice is valid eight cycles after the lookup's handshake
 (`rsp_valid` is high in the eighth cycle after the accepting edge). A slice is
 idle when STATUS.IDLE would read 1.
 
-With `rsp_ready` high, the slice accepts at least 0.97 lookups a cycle for
-lookups of any lines not chosen by their positions, at any fill of the table,
-that no ordering rule holds (Langholm-SF slice specification, Ordering rules)
-and whose allocating misses come at most W in 32 lookups, W being the number
-of walk contexts in CONFIG. For lines chosen by their positions so that every
-hit that changes its entry writes one bank, it accepts at least 0.33 lookups a
-cycle, because every lookup then reads that bank and its writes get only the
-cycles that the slice leaves free. Walks and eviction notices go on under any
-stream of lookups, since the slice leaves each bank a free cycle at least once
-in 20 cycles while a walk or notice waits for it.
+With `rsp_ready` high, the slice accepts at least 0.97 lookups a cycle,
+averaged over 8,000 lookups or more, for lookups of any lines not chosen by
+their positions, at any fill of the table, that no ordering rule holds
+(Langholm-SF slice specification, Ordering rules) and whose allocating misses
+come at most W in 32 lookups, W being the number of walk contexts in CONFIG.
+Over a shorter stream the rate can be lower. For lines chosen by their
+positions so that every hit that changes its entry writes one bank, it accepts
+at least 0.33 lookups a cycle, because every lookup then reads that bank and
+its writes get only the cycles that the slice leaves free. Walks and eviction
+notices go on under any stream of lookups, since the slice leaves each bank a
+free cycle at least once in 20 cycles while a walk or notice waits for it.
 
 Each line has one position in each of the four ways. When one of those
 positions holds an entry with an uncorrectable error, the lookup is answered

@@ -340,8 +340,15 @@ one bank of every way, so each bank is free in about half the cycles. Hits
 that write spread over the eight banks then need about one free cycle in
 eight of each bank, which leaves room.
 
-The testbench measures these rates. Each run named here fails under its
-bound.
+Each bound of 0.97 is an average over 8,000 lookups or more. Over 800
+lookups, a READ_UNIQUE stream of the rate A traffic was accepted at 0.940 to
+0.967 a cycle at five of 33 random starts, and ten such streams in a row, 8,000
+lookups after one fill, at 0.983 to 0.990 at each of eight starts (a testbench
+probe of the release 1.5 RTL that the bench does not keep). The testbench
+measures each rate over a shorter stream, which is stricter than the bound:
+the workload's 4,000-cycle window, 800 lookups in each rate A case (three
+starts) and 768 in each rate B case. Each run named here fails under 0.97 over
+its own stream, or under its other bound.
 
 .. list-table::
    :header-rows: 1
@@ -351,16 +358,16 @@ bound.
      - Testbench run, case
    * - Workload: a filter at least 90% full, W allocating misses in 32
        lookups, a notice every 16 cycles
-     - at least 0.97
+     - at least 0.97, averaged over 8,000 lookups or more
      - `+test=workload`
    * - 200 random lines allocated one at a time from empty, then a hit that
        changes its entry every cycle, no line twice in 16 lookups
-     - at least 0.97
+     - at least 0.97, averaged over 8,000 lookups or more
      - `+test=bandwidth`, cases rate A
    * - 256 consecutive lines from a multiple of 1,024, allocated one at a
        time, then READ_SHARED or READ_UNIQUE of each in turn, three times over,
        every hit changing its entry
-     - at least 0.97
+     - at least 0.97, averaged over 8,000 lookups or more
      - `+test=bandwidth`, cases rate B
    * - Lines chosen by their positions so that every hit that changes its
        entry writes one bank
@@ -712,7 +719,12 @@ second stage, so no chain ends on a first stage and no shift path leads from a
 first stage to any other flop. After the clock tree is built, the chains are cut and stitched again so
 that each one visits the flops of one leaf clock net in a single run. Shift
 paths then cross from one leaf net to another only at those runs' ends, which
-keeps the hold repair of the shift paths small.
+keeps the hold repair of the shift paths small. The first and last flops of a
+core chain are port registers of `scan_in` and `scan_out`, held to the same
+skew from the mean arrival as the data ports' registers, so each chain end
+takes the flop of its chain nearest that end among those whose clock arrives
+within 10 ps of the data port registers' mean (the first flop of chain 7 was
+48.5 ps early in run `pass-10`).
 
 Clock tree
 ----------
@@ -740,11 +752,11 @@ port.
    * - Tap clusters
      - BUFx16f SLVT
      - up to 8 clock gates or group buffers each, at their centre
-   * - Clock gates and group buffers
-     - ICGx8DC SLVT, BUFx12f SLVT
+   * - Gate feeds and group buffers
+     - BUFx12f SLVT
      - at the centre of their flops
    * - Leaves
-     - BUFx8 or BUFx12f SLVT
+     - BUFx8 or BUFx12f SLVT below a group buffer, ICGx8DC SLVT below a gate feed
      - about 16 flops each, at k-means centres
 
 The trunk runs along the middle of the core, in the gaps between the south and
@@ -769,13 +781,23 @@ A clock gate whose flops lie in more than one tap's region is cloned, with the
 same enable, for each further region that holds any of its flops, so every
 local tree starts at one tap. The free-running flops of each region are driven
 by group buffers of up to 64 flops, which stand where a clock gate would.
-Every flop is then a tap, a tap cluster, a gate or group buffer and a leaf
-below the trunk. A local net gets a leaf buffer for every 16 flops and for
-every 40 um of its flops' half-perimeter, whichever gives more, each leaf at
-the centre of its flops, so that a gate clone whose few flops are spread over
-its region does not drive them through one long leaf net (run `pass-9`). The tree builder is not used: in a trial, its tree below a
-tap and its root buffer and two levels below a gate took 85 ps and up to
-110 ps, against 20 to 36 ps for each of the stages that replace them.
+Every flop is then a tap, a tap cluster, a gate feed or group buffer and a
+leaf below the trunk. A local net gets a leaf for every 16 flops and for every
+40 um of its flops' half-perimeter, whichever gives more, each leaf at the
+centre of its flops, so that a gate clone whose few flops are spread over its
+region does not drive them through one long leaf net (run `pass-9`). The tree
+builder is not used: in a trial, its tree below a tap and its root buffer and
+two levels below a gate took 85 ps and up to 110 ps, against 20 to 36 ps for
+each of the stages that replace them.
+
+Below a clock gate the leaves are copies of the gate, each with the gate's
+enable and test enable, and a buffer in the gate's place (the gate feed)
+drives them. The gate's clock then leads its flops by the gate's own delay.
+With the gate above leaf buffers, as up to run `pass-10`, its clock led its
+flops by about 130 ps at SS, and with about 75 ps of enable setup the enables
+launched from flops of the late clock missed setup by up to 10.7 ps on that
+run's final database. A leaf copy costs more enable wire, and the enable's
+fanout grows with its flop count.
 
 The delay budget by level at SS, with the 5% late derate, is as follows.
 

@@ -56,8 +56,8 @@ extracted, with 5% OCV.
 | Stack | nothing above M7 | met in the routed database and the GDS | `pass-7` |
 | DRC and LVS | no class of error beyond a stock block's | met; the deck judged 152 of the die's 759 windows | `pass-7` |
 | Lookup latency, idle slice | at most 8 cycles | 8 | testbench `test=workload`, RTL of release 1.5 |
-| Lookups per cycle, workload (filter at least 90% full, W misses in 32 lookups) | at least 0.97 | 0.9842 | testbench `test=workload`, RTL of release 1.5, W = 2 |
-| Lookups per cycle, hits that write on 200 lines filled from empty, and on 256 consecutive lines | at least 0.97 | 0.983 to 0.999, and 1.000 | testbench `test=bandwidth`, cases rate A and rate B |
+| Lookups per cycle, workload (filter at least 90% full, W misses in 32 lookups) | at least 0.97, averaged over 8,000 lookups or more | 0.9842 over the run's 4,000-cycle window | testbench `test=workload`, RTL of release 1.5, W = 2 |
+| Lookups per cycle, hits that write on 200 lines filled from empty, and on 256 consecutive lines | at least 0.97, averaged over 8,000 lookups or more | 0.983 to 0.999 over 800 lookups at each of three starts, and 1.000 over 768 lookups in each of two streams | testbench `test=bandwidth`, cases rate A and rate B |
 | Lookups per cycle, lines chosen so that every hit writes one bank | the stated limit, at least 0.33 | 0.344 | testbench `test=bandwidth`, case R11 |
 | Allocations per cycle | at least 0.97 of W/32 | 0.06125, 0.98 of 2/32 | testbench `test=workload`, RTL of release 1.5, W = 2 |
 
@@ -88,8 +88,7 @@ model` passes, and `make model-counterexamples` finds all 18 faulty rules);
 the specification, the interface description, the review table (findings R18
 to R20) and the integration notes; the power grid with its strap-end feed in
 the sign-off configuration, and the hand-off SDC of each mode written by
-`write_sdc` with its check. CI's test command passed on a clean checkout of
-commit `d03329f`; the commits after it change documents and run records only.
+`write_sdc` with its check. CI's test command last passed on a clean checkout of commit `d95f7f9`.
 
 Open:
 - Release 1.5 on the final database of run `pass-10`, by the sign-off's
