@@ -12,47 +12,82 @@ ports and registers do is described in the interface description
 (Langholm-SF slice interface), and how the slice works is described in the
 specification (Langholm-SF slice specification).
 
-Release 1.5 changes the RTL (the bank and insert rules, the bounded wait of
-background requests, the PSTRB lanes of the error registers and the request
-ports in reset, as the interface description and the specification give
-them), feeds the power grid at the ends of its M7 straps (see Power), and
-writes hand-off constraints that read on their own (see Hand-off views). Its
-layout, run `pass-8`, had not been signed off when these notes were written,
-so every layout figure below is still that of release 1.4 and names its run.
+This guide describes release 1.5 of the block, whose layout is run `pass-10`
+of the RTL at commit `d694f5f`. Release 1.5 changes the RTL (the bank and
+insert rules, the bounded wait of background requests, the PSTRB lanes of the
+error registers and the request ports in reset, as the interface description
+and the specification give them). At its boundary it keeps the outline and
+every signal pin of release 1.4, but it feeds the power grid at the ends of
+151 `VDD` and 152 `VSS` straps on M7, every 2.16 um, and you must reach each
+of them (see Power). It also hands off the constraints of both modes as SDC
+files that read on their own (see Hand-off views). The views in `views/` are
+those of run `pass-10`, and their timing models differ from those of release
+1.4. Run `pass-10` is not signed off. Of the sign-off, only the timing checks
+(slack, clocks, electrical, SDC and constraint coverage) were run on its final
+database, and they show three misses that concern you, which are listed under
+Open items.
 
-The layout described here is that of run `pass-7`, which is release 1.4 of
-the block and replaces release 1.3 (run `pass-6`). The synthesis and the core
-are those of earlier releases, but the floorplan leaves a narrower margin
-between core and die: 2 sites (0.108 um) at the west and east edges and one
-row (0.27 um) at the south and north edges, where runs `pass-3` to `pass-6`
-left 2.16 um on every side. The die shrinks to 329.454 x 220.05 um
-(72,496 um2), under the 72,500 um2 goal of the specification, and the pins
-and supply straps move with the core (see Outline and pins). Every stage from
-the floorplan on was run again on the new floorplan: the power grid,
-placement, the project's own clock tree, chain stitching and reordering,
-routing, the ECO stage, the Vt swaps and the patch stage.
+Run `pass-10` made every stage of the flow: synthesis (108,656 cells, of
+which 19,193 are flops), the floorplan with the core and die of release 1.4,
+the power grid, placement, the project's own clock tree, chain stitching and
+reordering, routing, the ECO stage, the Vt swaps and the patch stage. The
+ECO stages time the design on the flow's own extracted parasitics, setup and
+slew at SS and hold at FF. The table gives what each stage read.
 
-The patch stage runs after the Vt swaps and ahead of fill. On every endpoint
-that still misses setup at SS, it takes the input pin with the largest wire
-delay, and it moves the loads of that net that lie nearer that pin than the
-driver behind a new BUFx6f_ASAP7_75t_SL at their centroid. In run `pass-7`
-one endpoint missed, `c_parity` of bank 1 at -9.0 ps, behind a 25-load net of
-the way 0 write buffer (`gen_way[0].u_writes/net10713`), and the new buffer
-`patch_split_buffer_0` took 16 of its loads. The bank-5 buffer of earlier
-releases (`patch_override_buffer`) is no longer added. The stage then adds
-V1 keep-outs 5 nm larger than each V1 cut of the clock gate cell
-ICGx8DC_ASAP7_75t_SL, which hold the router's vias to the rule deck's 23 nm
-corner spacing (V1.S.2), and sets the clock trunk's rule `clock_trunk` to
-96 nm on M6 and M7, three times the minimum width. It routes every signal and
-clock net again from its global route, extracts, and swaps cells to a faster
-Vt while the setup slack at SS is under 5 ps, and it stops if the swaps make
-hold miss. In run `pass-7` the stage's own extraction read +3.6 ps of setup
-slack at SS after the route and +6.5 ps after four swaps, with +3.8 ps of
-hold at FF. Every wire and every clock arrival therefore comes from the route
-of run `pass-7`. The sign-off of this run ended in SIGNOFF PASS with the
-die-area goal met, and the items that still concern you are listed under Open
-items. Every figure that depends on the layout stands in a table or sentence
-that names the run that made it.
+.. list-table:: Timing through the ECO stages, run pass-10, the flow's own extraction
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Slew misses at SS and FF
+   * - ECO stage, before its repair
+     - -32.2 ps (39 endpoints)
+     - -13.6 ps (10 endpoints)
+     - 86 and 108
+   * - ECO stage, after its repair and route
+     - -19.3 ps (48 endpoints)
+     - +4.3 ps
+     - 13 and 14
+   * - Vt swaps
+     - -19.4 ps (TNS -139 ps, 15 endpoints)
+     - +4.3 ps
+     - 13 and 14
+   * - Patch stage, after its route
+     - -25.1 ps (22 endpoints)
+     - +1.7 ps
+     - 0 and 0
+   * - Patch stage, after its Vt swaps (final)
+     - -10.7 ps (6 endpoints)
+     - +1.7 ps
+     - 0 and 0
+
+The patch stage runs after the Vt swaps and ahead of fill. It looks for nets
+of two kinds. On every endpoint that still misses setup at SS, it takes the
+input pin with the largest wire delay, if that delay is at least 20 ps. On
+every net over the slew limit at SS, it takes the pin with the worst slew.
+If such a net has at least eight loads, the loads that lie nearer that pin
+than the driver are moved behind a new BUFx6f_ASAP7_75t_SL at their centroid.
+In run `pass-10` the stage found two nets. The slot enable of bank 0's image
+queue (`gen_bank[0].u_bank/u_queue/gen_entry[1].gen_slot[0].slot_enable`,
+22.8 ps of wire) was kept, because it has only two loads. A net of bank 2's
+image queue (`gen_bank[2].u_bank/u_queue/net11680`, 352.6 ps of slew at SS)
+was split, and the new buffer `patch_split_buffer_0` took 21 of its
+41 loads.
+
+The stage then adds V1 keep-outs 5 nm larger than each V1 cut of the clock
+gate cell ICGx8DC_ASAP7_75t_SL (19 keep-outs), which hold the router's vias to
+the rule deck's 23 nm corner spacing (V1.S.2), and sets the clock trunk's rule
+`clock_trunk` to 96 nm on M6 and M7, three times the minimum width. It routes
+every signal and clock net again from its global route, extracts, and swaps
+cells to a faster Vt while the setup slack at SS is under 5 ps, and it stops
+if the swaps make hold miss. In run `pass-10` the route left no violation,
+and 20 swaps took setup from -25.1 ps to -10.7 ps. The six endpoints that
+still miss are clock gate enables: the image-queue slot gates of banks 0
+and 1 and the entry gates of way 0's write buffer. Every wire and every clock
+arrival in this guide comes from the route of the patch stage of run
+`pass-10`, and every figure that depends on the layout stands in a table or
+sentence that names that run.
 
 Hand-off views
 --------------
@@ -105,18 +140,53 @@ project's SDC.
      - The functional and scan shift constraints as plain SDC, with every
        number and reference pin resolved. Neither file sources another.
 
-The abstract and both timing models are also kept in the repository under
-`views/`. They were written by `make views` from the final database of run
-`pass-7` and are byte for byte the files of that run's build folder. The
-abstract carries the outline, pin map and supply straps given under Outline
-and pins. It replaces the abstract of releases 1.0 to 1.3, whose outline,
-pins, straps and obstruction all lie elsewhere, so you must read the new
-abstract into your floorplan. The timing models differ from those of
-release 1.3, because the block was placed and routed again. Taken arc by arc
-at the smallest load of each table, a clock-to-output delay of run `pass-7`
-lies between 55 ps earlier and 69 ps later than in release 1.3 at SS (6.5 ps
-earlier at the median), and a setup figure between 70 ps lower and 63 ps
-higher. Time your interface paths again with the new models.
+The abstract, both timing models and both SDC files are also kept in the
+repository under `views/`. They were written by `make views` from the final
+database of run `pass-10` and are byte for byte the files of that run's build
+folder. The abstract carries the outline, pin map and supply straps given
+under Outline and pins. Its outline and signal pins are those of release 1.4,
+but its straps are not, so you must read the new abstract into your
+floorplan.
+
+The timing models differ from those of release 1.4, because the RTL changed
+and the block was laid out again. The table compares the models of run
+`pass-10` with those of release 1.4 arc by arc, at the smallest load of each
+table. A positive change means a later output or a larger setup or hold
+requirement in release 1.5. You must time your interface paths again with the
+new models.
+
+.. list-table:: Change of the timing models from release 1.4 to release 1.5 (run pass-10), at the smallest load index
+   :header-rows: 1
+
+   * - Figure
+     - Values compared
+     - SS, range
+     - SS, median
+     - FF, range
+     - FF, median
+   * - Clock-to-output delay
+     - 296 at each corner
+     - -66.9 to +99.0 ps
+     - +31.4 ps
+     - -36.2 to +66.5 ps
+     - +33.8 ps
+   * - Setup
+     - 294 at each corner
+     - -97.7 to +49.6 ps
+     - -2.4 ps
+     - -82.6 to +17.2 ps
+     - -8.0 ps
+   * - Hold
+     - 290 at each corner
+     - -29.0 to +31.2 ps
+     - +2.0 ps
+     - -6.3 to +33.7 ps
+     - +9.5 ps
+
+The largest changes lie on the back-invalidation port. Its `binv_addr[11]`
+output is 99.0 ps later at SS, and the setup of `binv_ready` is 97.7 ps lower.
+Every arc of release 1.4 is still present in release 1.5, and no arc was
+added.
 
 The synthesis netlist (`build/sf_slice/synth/1_synth.v`) is not copied into
 the views folder. It is the reference of the sign-off's equivalence check.
@@ -159,11 +229,9 @@ The SDC drives every input, `clk` and `pclk` included, through a
 insertion delay and into every arc of the model, and `set_drive 0` does not
 clear a driving cell in OpenSTA. The model session therefore reads the SDC
 without its `set_driving_cell` commands and stops if any input has a slew
-other than zero. In run `pass-2`, models written with the driving cell in
-place had a `clk` insertion delay 11.59 ps higher at SS. Your own driver of
-`clk` is part of your clock tree, and you time it there. The SDC files of the
-views keep the driving cells, so a timer that reads them with the netlist
-sees the drivers that the sign-off sees.
+other than zero. Your own driver of `clk` is part of your clock tree, and you
+time it there. The SDC files of the views keep the driving cells, so a timer
+that reads them with the netlist sees the drivers that the sign-off sees.
 
 `write_timing_model` also leaves out the SDC's port delays, loads and derates,
 so the models hold no on-chip variation derate, and you must apply your own at
@@ -172,45 +240,46 @@ characterised with ideal transitions on the inputs and clocks. The models
 have two further limits that you should allow for.
 
 * A model has no minimum clock-to-output delay, so a hold check at the top
-  level on a path from a slice output uses the latest output. In run `pass-7`
-  the earliest output at the SDC's loads is up to 34.4 ps (SS) and 18.9 ps
-  (FF) ahead of the model's figure, both on `binv_valid`.
+  level on a path from a slice output uses the latest output. The view check
+  prints how far the earliest output at the SDC's loads lies ahead of the
+  model's figure. The view check was not run on the views of run `pass-10`, so
+  this distance was not measured.
 * An output table follows the delay of the last driver with load but not the
-  delay of its wire to the pin. At the SDC's loads the flat block's
-  clock-to-output in run `pass-7` is up to 5.7 ps later than the model's at
-  SS and 8.3 ps at FF, both on `binv_addr[1]`, with a median of 0.5 ps at
-  both corners.
+  delay of its wire to the pin. The view check prints how much later the flat
+  block's clock-to-output at the SDC's loads is than the model's. It was not
+  measured on the views of run `pass-10`.
 
-.. list-table:: Timing models, run pass-7, release 1.4
+.. list-table:: Timing models, run pass-10, release 1.5
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - `clk` insertion delay, rising edge
-     - 210.47 to 297.07 ps
-     - 145.37 to 221.06 ps
+     - 207.81 to 315.32 ps
+     - 141.76 to 242.41 ps
    * - `pclk` insertion delay, rising edge
-     - 73.39 to 84.82 ps
-     - 49.37 to 56.36 ps
+     - 74.11 to 83.26 ps
+     - 50.03 to 55.66 ps
    * - `clk` pin capacitance
      - 2.40 fF
      - 2.89 fF
    * - `pclk` pin capacitance
      - 2.52 fF
      - 3.01 fF
-   * - Figures compared with the flat block
-     - 888
-     - 888
+   * - Figures compared with the flat block by the view check
+     - not run
+     - not run
    * - Largest difference from the flat block
-     - below 0.001 ps
-     - below 0.001 ps
+     - not run
+     - not run
 
-The insertion delays of a model carry no derate and no driving cell, so they
-are lower than those of the clock check under Clocks and modes. Since
-release 1.1 `pclk` has a tree of its own, so the pin drives one root buffer
-like `clk` does, and its pin capacitance is no longer that of the APB
-registers' clock pins.
+The insertion delays and pin capacitances are read from the two Liberty files
+of run `pass-10` in `views/`. The insertion delays of a model carry no derate
+and no driving cell, so they are lower than those of the clock figures under
+Balancing. `pclk` has a tree of its own, so the pin drives one root buffer
+like `clk` does, and its pin capacitance is not that of the APB registers'
+clock pins.
 
 View check
 ~~~~~~~~~~
@@ -239,20 +308,16 @@ fails on any command that only one side has. It also compares the setup and
 hold slack at every port and at the 20 worst endpoints of every path group of
 either side, within 0.01 ps.
 
-In the sign-off of run `pass-7` the abstract matched the layout in its
-329.454 x 220.05 um outline, in all 303 signal pins (193 on M4 on the west
-edge, 110 on M5 on the south edge) and in the 31 M7 straps of each supply
-net, its obstruction covered the layout on every layer, and both models
-matched the flat block as listed above. After that sign-off,
-`make check-views-faults` on the views of run `pass-7` showed that the check
-fails on an abstract with one signal pin moved by 0.1 um and on a slow model
-with one setup figure raised by 10 ps. The same target also runs the
-`sdc` part on the project's functional SDC in place of the views' file and on
-the views' functional file without the input delays of `lkp_valid`, and
-expects it to fail on both. The SDC files were written in no release run, so
-the `sdc` part has not yet run on a final database. On the placed database of
-the current design, with parasitics estimated from placement, it passed in
-both modes and failed on both bad inputs.
+The view check is one of the project's own checks in `make signoff`. On run
+`pass-10` it compares an abstract with the 329.454 x 220.05 um outline,
+303 signal pins (193 on M4 on the west edge and 110 on M5 on the south edge)
+and 151 `VDD` and 152 `VSS` straps on M7, and its `sdc` part reads the SDC
+files of the final database. It was not run on the views of run
+`pass-10`. `make check-views-faults` checks that the view check fails
+on an abstract with one signal pin moved by 0.1 um, on a slow model with one
+setup figure raised by 10 ps, on the project's functional SDC in place of the
+views' file and on the views' functional file without the input delays of
+`lkp_valid`. It was not run on the views of run `pass-10`.
 
 The check does not compare the netlists with the database or read a model
 into a top-level timing run through a wrapper netlist. The GDS layer stack is
@@ -269,7 +334,7 @@ APB pins. The core is sized from the synthesized cells with their scan flops
 and the eight macros, at a starting utilization of 52% (Floorplan section of
 the specification).
 
-.. list-table:: Outline, run pass-7, release 1.4
+.. list-table:: Outline, run pass-10, release 1.5
    :header-rows: 1
 
    * - Figure
@@ -280,7 +345,7 @@ the specification).
      - 329.24 x 219.51 um (72,271 um2), inset 0.108 um from the west and
        east die edges and 0.27 um from the south and north edges
    * - Starting utilization
-     - 52.03% (15,261 um2 of synthesized cells with their scan flops and
+     - 52.49% (15,588 um2 of synthesized cells with their scan flops and
        22,344 um2 of macros)
    * - Front-end band
      - 116.15 um wide, with channels of 40.03 um between the way columns
@@ -290,24 +355,18 @@ the specification).
 The die is the core with a margin of two placement sites (0.108 um) at the
 west and east edges and one row (0.27 um) at the south and north edges, so it
 is 329.238 + 2 x 0.108 = 329.454 um wide and 219.51 + 2 x 0.27 = 220.05 um
-high. Releases 1.0 to 1.3 kept 2.16 um on every side, which made a die of
-333.56 x 223.83 um (74,660 um2) around the same core and missed the 72,500 um2
-goal.
+high, under the 72,500 um2 goal of the specification.
 
 On the west edge the pins are on M4. `clk` and `rst_n` are at mid-height, the
 responses and back-invalidations are below them and the lookup and eviction
 requests above them. On the south edge the pins are on M5. The APB pins start
 near the south-west corner and the scan pins follow them. Every pin is placed
 on a routing track of its layer. The pins are placed at the floorplan and do
-not move in later stages. Against run `pass-6` (release 1.3), every
-west-edge pin of run `pass-7` is 1.872 um lower and every south-edge pin is
-2.016 um further west, and the order and pitch of the pins are unchanged. The
-core moved 1.89 um down and 2.052 um west against the die's south-west
-corner, and the pins stay on the tracks of their layers, so against the core
-they now sit 18 nm higher on the west edge and 36 nm further east on the
-south edge. The supply straps moved 2.052 um west with the core, and their
-span is 1.89 um lower. The tables below were written from the final DEF of
-run `pass-7`.
+not move in later stages. The tables below were written from the final DEF of
+run `pass-10`. Its signal pins are those of release 1.4 in position, layer,
+shape and order. Its supply pins are the 151 `VDD` and 152 `VSS` straps of
+the grid on M7, the same count as the abstract in `views/` holds and as the
+table under Power gives.
 
 The two tables that follow are written by `scripts/pin_map.py` from a DEF of
 the block, between the comment lines `pin-map-begin` and `pin-map-end` of
@@ -701,14 +760,15 @@ case analysis, so no path from either pin is timed in any mode. You must
 hold both low in functional operation and let them settle before the clocks
 of a mode start. With `test_mode` high, both reset synchronizers are
 bypassed and the tester drives the resets directly. With `scan_en` high,
-every flop shifts and every clock gate is open (432 gates in run `pass-7`),
-because `scan_en` is their test enable.
+every flop shifts and every clock gate is open (439 gates in the final
+database of run `pass-10`), because `scan_en` is their test enable.
 
 Clock trees
 ~~~~~~~~~~~
 
 Both clock trees are the project's own (Clock tree section of the
-specification). The core tree starts with a root buffer at the `clk` pin,
+specification). In run `pass-10`, whose views `views/` holds, the core tree
+starts with a root buffer at the `clk` pin,
 which drives a branch point. The branch point drives a front node, which
 feeds the four taps of the front-end band, and an east node in the gap
 between the banks of ways 1 and 2, which feeds the two taps of each bank
@@ -719,7 +779,9 @@ gate whose flops lie in more than one tap region is cloned, with the same
 enable, for every further region that holds any of them, so that each local
 tree hangs on one tap. Each macro has its own clock buffer (BUFx8 or larger)
 beside its clock pin, joined to the tree at the point that brings the macro
-nearest 30 ps ahead of the mean flop arrival.
+nearest 30 ps ahead of the mean flop arrival. The flow's clock tree stage
+now puts a copy of each clock gate at each of its leaves in place of a leaf
+buffer, so the tree of the next layout differs below the tap cluster buffers.
 
 The APB tree starts with a root buffer at the `pclk` pin on the south edge,
 which serves as the one tap of the APB domain. Below it the APB flops are
@@ -735,19 +797,19 @@ block's registers, and the SDC takes as its reference the register whose
 arrival is nearest that mean. You must therefore clock the home agent's and
 the mesh stop's interface registers at that mean arrival, corner by corner.
 The same holds for the APB clock. The sign-off's clocks check takes each
-arrival midway between the early and the late path. The clock check of
-`make check-clock` reports late arrivals, with the 5% late derate, at SS and
-FF only.
+arrival midway between the early and the late path. The late arrivals below
+carry the 5% late derate.
 
-The figures below are those of the release run `pass-7`, on the final
-database with extracted parasitics, and they are the arrivals to balance
-against. Run `pass-7` built its clock tree again on its own floorplan, by the
-same queries as run `pass-4`, and the patch ECO routed every clock net again,
-so every arrival was measured anew. The first four rows come from the
-sign-off's clocks check and the rest from the clock check. The shift mode
-gives the same arrivals as the functional mode in both checks.
+The figures below are those of run `pass-10`, on the final database with
+extracted parasitics, and they are the arrivals to balance against. The rows
+of the mean register arrivals, the port registers and the slew at TT come
+from the sign-off's clocks check, which gives the same arrivals in both
+modes. The late flop and macro arrivals come from an OpenSTA session on the
+final database at SS and at FF (see What was run). The insertion delay and
+the clock pin slew at SS and FF are judged by the clock check of
+`make check-clock`.
 
-.. list-table:: Clock arrival from the clock pin, run pass-7, release 1.4, extracted
+.. list-table:: Clock arrival from the clock pin, run pass-10, release 1.5, extracted
    :header-rows: 1
 
    * - Figure
@@ -755,51 +817,54 @@ gives the same arrivals as the functional mode in both checks.
      - TT
      - FF
    * - Mean register arrival of `core_clk`, the reference of the port budgets
-     - 263.5 ps
-     - 212.3 ps
-     - 186.0 ps
+     - 276.2 ps
+     - 224.7 ps
+     - 198.6 ps
    * - Port registers farthest from that mean (limit 45.45 ps)
-     - 28.9 ps, 0 of 442 over
-     - 29.1 ps, 0 of 442 over
-     - 29.9 ps, 0 of 442 over
+     - 48.5 ps, 2 of 422 over
+     - 47.2 ps, 2 of 422 over
+     - 47.0 ps, 2 of 422 over
    * - Mean register arrival of `apb_clk`
-     - 89.1 ps
-     - 68.8 ps
-     - 58.1 ps
+     - 89.7 ps
+     - 69.5 ps
+     - 58.8 ps
    * - APB port registers farthest from that mean (limit 500 ps)
-     - 3.8 ps, 0 of 88 over
-     - 2.9 ps, 0 of 88 over
-     - 2.4 ps, 0 of 88 over
+     - 2.3 ps, 0 of 88 over
+     - 1.7 ps, 0 of 88 over
+     - 1.5 ps, 0 of 88 over
    * - Core flop arrival, late, earliest to latest
-     - 250.0 to 323.9 ps
-     - not run
-     - 167.0 to 238.4 ps
+     - 243.4 to 343.1 ps
+     - not measured on run `pass-10`
+     - 162.8 to 260.8 ps
    * - Mean core flop arrival, late
-     - 285.7 ps
-     - not run
-     - 201.2 ps
+     - 299.4 ps
+     - not measured on run `pass-10`
+     - 214.8 ps
    * - Skew among the core flops, late
-     - 73.9 ps
-     - not run
-     - 71.4 ps
+     - 99.7 ps
+     - not measured on run `pass-10`
+     - 98.0 ps
    * - Insertion delay, latest core clock pin (limit 350 ps)
-     - 323.9 ps
      - not run
-     - 238.4 ps
+     - not run
+     - not run
    * - Macro clock pins, late (estimates)
-     - 239.6 to 269.8 ps, 15.8 to 46.1 ps ahead of the mean flop
-     - not run
-     - 166.1 to 179.3 ps, 21.9 to 35.1 ps ahead of the mean flop
+     - 243.0 to 259.4 ps, 40.0 to 56.5 ps ahead of the mean flop
+     - not measured on run `pass-10`
+     - 169.8 to 180.3 ps, 34.5 to 45.0 ps ahead of the mean flop
    * - Worst register or macro clock pin slew (limit 60 ps)
-     - 48.8 ps
-     - 42.5 ps, 0 of 19,105 pins over
-     - 40.4 ps
+     - not run
+     - 43.7 ps, 0 of 19,193 pins over
+     - not run
 
-The macro arrivals are estimates, because the macro's clock pin load comes
-from its typical-only Liberty at every corner. The clock check was not run
-at TT, and the TT slew is that of the sign-off's clocks check. For the spread
-of arrivals that a timing model gives at its `clk` and `pclk` pins, see the
-table under Timing models.
+Two port registers of `core_clk` lie farther from the mean than the 45.45 ps
+that the port budgets allow, at every corner. The farthest is
+`gen_bank[4].u_bank/last_code[6]`, whose clock arrives 48.5 ps early at SS.
+It is the first flop of scan chain 7, so `scan_in[7]` reaches it in
+functional mode. This miss is listed under Open items. The macro arrivals are
+estimates, because the macro's clock pin load comes from its typical-only
+Liberty at every corner. For the spread of arrivals that a timing model gives
+at its `clk` and `pclk` pins, see the table under Timing models.
 
 Port budgets
 ------------
@@ -878,42 +943,49 @@ chain still drives its `scan_out`. These ports are therefore budgeted at
 364 ps like the lookup ports, so that those paths stay timed against a real
 driver and load.
 
-.. list-table:: Port slack, run pass-7, release 1.4, extracted
+.. list-table:: Port slack, run pass-10, release 1.5, extracted
    :header-rows: 1
 
    * - Check
      - Worst slack
      - Where
    * - Input setup, functional, SS
-     - 43.9 ps
-     - from `binv_ready` into the move unit's back-invalidation output
-       register (`u_move/u_binv`)
+     - 107.4 ps
+     - from `lkp_valid` into the front end's lookup sequence register
+       (`u_front/lookup_sequence[7]`)
    * - Output setup, functional, SS
-     - 146.4 ps
-     - `scan_out[5]`, from the last flop of chain 5, a queue slot register
+     - 180.6 ps
+     - `scan_out[5]`, from the last flop of chain 5, a row data register
        of bank 5
    * - Output hold, functional, FF
-     - 35.4 ps
-     - `rsp_error`
+     - 44.3 ps
+     - `prdata[26]`
    * - Setup, functional, TT, worst path of the block
-     - 142.0 ps
-     - from `binv_ready` into the move unit's back-invalidation output
-       register (`u_move/u_binv`)
+     - 179.1 ps
+     - from the front end's `init_active` register into an entry register
+       of way 3's write buffer (`gen_way[3].u_writes`)
    * - Input hold, functional and shift, FF
-     - 0.4 ps
-     - from `scan_in[2]` into the first flop of chain 2, a tag register of
-       walk context 1 (`gen_walk[1].u_walk`)
+     - -5.5 ps, 2 endpoints missed (-2.2 ps at TT)
+     - from `scan_in[3]` into the first flop of chain 3, an entry register
+       of the move unit's allocator (`u_move/u_alloc`)
    * - Hold of the resets, shift, FF
-     - 12.9 ps on `presetn`, 3.1 ps on `rst_n`
+     - 4.7 ps on `presetn`, 18.9 ps on `rst_n`
      - into the first stage of each reset synchronizer
 
-The 0.4 ps of hold slack on `scan_in[2]` in run `pass-7` assumes an outside
-path of no delay, as the SDC's minimum input delay of 0 states. Drive that
-port from a register clocked no earlier than the mean arrival of `core_clk`,
-or add delay on your side of the pin. The hold miss of release 1.0 on
-`rst_n` in the shift mode stays closed, because the ECO stage repairs hold on
-both resets as the shift mode times them, but run `pass-7` leaves only 3.1 ps
-on it.
+The output setup and hold, the worst path at TT and the input hold come from
+the sign-off's slack check, and the input setup and the resets from an
+OpenSTA session on the final database (see What was run). That session gave
+the same output figures as the sign-off.
+
+The hold miss on `scan_in[3]` in run `pass-10` assumes an outside path of no
+delay, as the SDC's minimum input delay of 0 states. The sign-off reads the
+SDC in a session for each corner, while the views' SDC files were written
+with SS and FF read together. Timed that way, the same input misses by
+6.5 ps at FF, and `scan_in[0]` misses by 5.9 ps into the first flop of
+chain 0 (`u_regs/u_core/access_address[2]`). Drive both ports from a register
+clocked no earlier than the mean arrival of `core_clk`, or add at least 6.5 ps
+of delay on your side of each pin. The ECO stage repairs hold on both resets
+as the shift mode times them, and run `pass-10` leaves 4.7 ps on `presetn`.
 
 Power
 -----
@@ -948,9 +1020,8 @@ The margin lies inside the abstract's obstruction, so your router must give
 the pin priority over the obstruction (see Blockages and routing layers). The
 sign-off configuration lists the same points as the supply sources of the
 block, generated from the power grid database by `scripts/power_sources.py`.
-The abstract of release 1.4 in `views/` still holds the grid of run `pass-7`,
-with 31 straps of each net every 10.8 um. The straps above are those of the
-power grid stage now, and the abstract of the next layout run will carry them.
+The abstract in `views/` and the final DEF of run `pass-10` hold these
+straps.
 
 .. list-table:: Power grid inside the block
    :header-rows: 1
@@ -984,14 +1055,14 @@ Over the logic the M5 straps keep every rail within 1.35 um of a via stack to
 M5 (Power grid section of the specification). The M7 straps carry nearly all
 of the current from their ends along the core's height, which sets their
 pitch. They cover half of M7, and the tracks between them leave room for the
-block's few M7 signal wires (3,255 um in run `pass-7`).
+block's few M7 signal wires (2,892 um in run `pass-10`).
 
 The power grid stage leaves out the via stacks from M2 to M5 at 14 points of
 the southmost `VSS` rail (y = 0.275 um), between x = 3.1 and 62.5 um, which
 is the stretch of the south edge that holds the APB and scan pins on M5
-(warning PDN-0195). The rail is still joined to M5 at its other via stacks,
-and `check_power_grid` in that stage finds every shape of both nets
-connected.
+(warning PDN-0195 in run `pass-10`). The rail is still joined to M5 at its
+other via stacks, and `check_power_grid` in that stage finds every shape of
+both nets connected.
 
 The specification limits static IR drop to 2.5% on each rail, which is
 17.5 mV at the 0.7 V of the power and IR analysis. In the chip, the drop of
@@ -1001,8 +1072,9 @@ and the sign-off configuration holds the block to its 2.0% as a goal on the
 static drop. The split follows the resistance that each level cannot avoid.
 Inside the block the current of each net runs up to half the core height,
 about 110 um, along M7 at 0.40 ohm a square, while your grid can bring its
-supply to the block's south and north edges. At 113 mA a net, 3.5 mV allows
-about 31 mohm from your supply to the strap ends of both edges together. For
+supply to the block's south and north edges. The grid is sized for 115 mA a
+net (Power grid section of the specification). At that current, 3.5 mV allows
+about 30 mohm from your supply to the strap ends of both edges together. For
 scale, continuing every strap of the block 10 um beyond its end on M7 at the
 same width costs 2.8 mV.
 
@@ -1010,47 +1082,33 @@ A hand estimate shows why the M7 pitch is so fine. M7 has 0.40 ohm a square
 (12.5 ohm/um at its 32 nm minimum width, in the platform's RC settings and
 the kit's extraction rules), so a 0.544 um strap has 0.737 ohm/um and
 162 ohm over the core's 219.5 um. A strap that carries an even share of a
-net's 113 mA, fed at both ends and loaded evenly along its length, drops
-I R / 8 at its middle, which is 74 mV (10.5%) with 31 straps a net and
-15 mV (2.2%) with 151. The M5 straps in parallel lower both figures, and so
-do the macros, which sit against the south and north edges and draw 72% of
-the power near the feed.
+net's 115 mA, fed at both ends and loaded evenly along its length, drops
+I R / 8 at its middle, which is 15 mV (2.2%) with the 151 straps of `VDD`.
+At five times the pitch (10.8 um) the same estimate gives 75 mV (10.7%). The
+M5 straps in parallel lower both figures, and so do the macros, which sit
+against the south and north edges near the feed.
 
-.. list-table:: Power and IR drop inside the block, sign-off checks on the routed database of run pass-8
+.. list-table:: Power and IR drop inside the block, sign-off power and IR checks
    :header-rows: 1
 
    * - Figure
      - Value
    * - Workload power, functional mode, TT, 0.7 V
-     - 79.6 mW, of which 57.3 mW in the eight macros with the sign-off
-       limits' assumption of 4 mW a macro
-   * - Supply current on each of `VDD` and `VSS`
-     - 114 mA (79.6 mW at 0.7 V)
+     - 79.6 mW on run `pass-8`'s routed database, not measured on run `pass-10`
    * - Static drop inside the block, fed at the strap ends, `VDD`
-     - 1.56% (10.9 mV)
+     - 1.56% on run `pass-8`'s routed database, not measured on run `pass-10`
    * - Static drop inside the block, fed at the strap ends, `VSS`
-     - 1.55% (10.9 mV)
+     - 1.55% on run `pass-8`'s routed database, not measured on run `pass-10`
    * - Left for your grid, each net
      - 0.5% (3.5 mV)
 
-These figures come from the sign-off's power and IR checks (`signoff run
---only power,ir,parasitics,slack`) on the routed database of run `pass-8`,
-before its ECO stages, with the strap ends as the sources. The ECO stages
-change only a few hundred cells, and the figures of the final database were
-not measured. The macros' share rests on their typical-only Liberty and on the
+The power and IR checks of the sign-off were not run on run `pass-10`. The
+figures above are those of the sign-off's IR check on the routed database of
+run `pass-8` (an earlier RTL of release 1.5, with the supply at the strap
+ends), read before its ECO stages. The macros' share rests on their typical-only Liberty and on an
 assumed 4 mW a macro, and the activity comes from a simulation without cell
-delays, so glitch power is left out. An OpenROAD estimate on a trial database
-of this grid (`scripts/ir_estimate.tcl`) had read 1.37% and 1.35%.
-
-With the grid of release 1.4 (M7 every 10.8 um) on that trial database, the
-analysis read 0.27% on both nets fed along the whole straps, where the
-sign-off of run `pass-7` read 0.31% and 0.27%, and 3.52% and 3.48% fed at the
-strap ends. Before the clock tree is built, each clock gate drives its flops
-directly and draws their clock power at one point, and the analysis of the
-placed database of `make place` read up to 2.33% at such a gate. The macros'
-share rests on their typical-only Liberty and on the assumed 4 mW a macro.
-Plan your grid for the 0.5% left to it, with a margin for the macros, whose
-real power is not known.
+delays, so glitch power is left out. Plan your grid for the 0.5% left to it,
+with a margin for the macros, whose real power is not known.
 
 Blockages and routing layers
 ----------------------------
@@ -1068,7 +1126,7 @@ Nothing lies above M7 in the routed database or the GDS.
 
 The abstract obstructs M1 to M7 and the Vt layers over the block. These are
 every metal layer of the product, so no signal wire of the chip can cross the
-block. In the abstract of run `pass-7` the obstruction runs from (0, 0) to
+block. In the abstract of run `pass-10` the obstruction runs from (0, 0) to
 (329.346, 219.803) um, so a strip 0.108 um wide along the east edge and
 0.247 um wide along the north edge lies outside it and holds no shape of the
 block. The obstruction also covers the signal pins on M4 and M5, so your
@@ -1078,12 +1136,11 @@ from outside the die edge.
 
 The macro halos lie inside the block and hold no rows and no cells. The block
 sets no halo around its own outline, and the margin between core and die
-edge is inside the outline. Since release 1.4 that margin is only 0.108 um at
-the west and east edges and 0.27 um at the south and north edges, so the
-spacing between the block's rows and a neighbouring block must come from
-your floorplan.
+edge is inside the outline. That margin is only 0.108 um at the west and east
+edges and 0.27 um at the south and north edges, so the spacing between the
+block's rows and a neighbouring block must come from your floorplan.
 
-.. list-table:: Routed wire length by layer, run pass-7, release 1.4
+.. list-table:: Routed wire length by layer, run pass-10, release 1.5
    :header-rows: 1
 
    * - Layer
@@ -1096,26 +1153,29 @@ your floorplan.
      - M7
    * - Wire (um)
      - 0
-     - 225,549
-     - 400,138
-     - 259,000
-     - 130,298
-     - 74,117
-     - 3,255
+     - 228,400
+     - 406,481
+     - 255,297
+     - 122,021
+     - 74,924
+     - 2,892
 
-The wires are those of the patch ECO, which destroyed every signal and clock
-wire and routed each net again from its global route. Fill adds no wire. The
-sign-off's routing check found no open in 111,787 signal nets and no short or
-rule violation. It holds the trunk nets to the default spacing and not to
-their own rule, so their double spacing rests on the detailed router, which
-reported no violation. In the final DEF of run `pass-7` the 13 trunk nets
-carry the rule `clock_trunk`, whose width there is 96 nm on M6 and M7, and
-all 67 of their wire segments on those two layers lie on M6.
+The wires are those of the patch stage, which destroyed every signal and
+clock wire and routed each net again from its global route, and the lengths
+are those that its detailed router reported (1,090,018 um in all). The Vt
+swaps after that route keep every wire, and fill adds none. The detailed
+router left no violation and no antenna violation. The sign-off's
+routing check was not run on run `pass-10`. That check holds
+the trunk nets to the default spacing and not to their own rule, so their
+double spacing rests on the detailed router. In the final DEF of run
+`pass-10` the 13 trunk nets carry the rule `clock_trunk`, whose width there
+is 96 nm on M6 and M7. Their wire segments on those two layers are 85 on M6
+and 2 on M7.
 
 Scan
 ----
 
-Every one of the 19,105 flops is a scan flop (SDFH), stitched into eight
+Every one of the 19,193 flops is a scan flop (SDFH), stitched into eight
 chains in the core domain and one in the APB domain, so no chain crosses a
 clock. SDFH has only an inverted output, and each flop's scan input takes the
 QN of the flop before it, so every step of a chain inverts. A chain of odd
@@ -1124,12 +1184,13 @@ even length returns it unchanged. The chain lengths come from the layout,
 because the chains are cut again along the leaf nets of the clock tree, so
 you must take the inversion of each chain from the table of the run that you
 integrate. The buffers that the reorder stage puts on long shift steps do not
-invert. Runs `pass-2` to `pass-7` gave the same chain lengths, though run
-`pass-7` stitched and reordered its chains anew on its own placement. In run
-`pass-7` the scan shift simulation of the final netlist passed on all nine
-chains, which checks each chain's inversion.
+invert. The table gives the chains of run `pass-10` from the chain report of
+its reorder stage, and the inversion follows from each length. The scan shift
+simulation of the final netlist, which checks each chain's inversion, is one
+of the project's own checks in `make signoff`, and it was not run on run
+`pass-10`.
 
-.. list-table:: Chains, runs pass-2 to pass-7
+.. list-table:: Chains, run pass-10
    :header-rows: 1
 
    * - Chain
@@ -1140,56 +1201,57 @@ chains, which checks each chain's inversion.
    * - 0
      - `scan_in[0]`, `scan_out[0]`
      - `clk`
-     - 2,376
-     - unchanged
+     - 2,387
+     - inverted
    * - 1
      - `scan_in[1]`, `scan_out[1]`
      - `clk`
-     - 2,377
-     - inverted
+     - 2,388
+     - unchanged
    * - 2
      - `scan_in[2]`, `scan_out[2]`
      - `clk`
-     - 2,376
-     - unchanged
+     - 2,387
+     - inverted
    * - 3
      - `scan_in[3]`, `scan_out[3]`
      - `clk`
-     - 2,377
-     - inverted
+     - 2,388
+     - unchanged
    * - 4
      - `scan_in[4]`, `scan_out[4]`
      - `clk`
-     - 2,376
-     - unchanged
+     - 2,387
+     - inverted
    * - 5
      - `scan_in[5]`, `scan_out[5]`
      - `clk`
-     - 2,376
-     - unchanged
+     - 2,387
+     - inverted
    * - 6
      - `scan_in[6]`, `scan_out[6]`
      - `clk`
-     - 2,377
-     - inverted
+     - 2,388
+     - unchanged
    * - 7
      - `scan_in[7]`, `scan_out[7]`
      - `clk`
-     - 2,376
-     - unchanged
+     - 2,387
+     - inverted
    * - 8
      - `scan_in[8]`, `scan_out[8]`
      - `pclk`
      - 94
      - unchanged
 
-To shift, you hold `scan_en` and `test_mode` high and run both clocks at
-10 ns. A load of the longest chain takes 2,377 shift cycles. Each `scan_in`
-enters through its own port buffer and each `scan_out` leaves through one, so
-you can connect every chain straight to a tester channel or to your chip's
-scan network. If you join chains in series, the inversions of the joined
-chains add up. Keep chain 8 on a path clocked by `pclk`, because it shifts on
-that clock.
+Note that the inversions differ from those of release 1.4, whose chains had
+other lengths. To shift, you hold `scan_en` and `test_mode` high and run both
+clocks at 10 ns. A load of the longest chain takes 2,388 shift cycles. Each
+`scan_in` enters through its own port buffer and each `scan_out` leaves
+through one, so you can connect every chain straight to a tester channel or
+to your chip's scan network. If you join chains in series, the inversions of
+the joined chains add up. Keep chain 8 on a path clocked by `pclk`, because
+it shifts on that clock.
 
 Resets
 ------
@@ -1284,176 +1346,149 @@ obstructions and fill, and the pins and obstructions of every master in use.
 On a GDS, run in Python with the KLayout module, it counts the shapes on the
 kit's GDS layers of V7, M8, V8, M9 and V9 (75, 80, 85, 90 and 95), which it
 reads from the kit's nine-metal KLayout technology. `make check-stack` runs it
-on the routed and final databases and on the GDS, and in run `pass-7` it
-passed on all three. `make check-faults` shows that it fails on a GDS with an
-M8 shape and on a database with M8 wires and V7 vias. It did so on the final
-database of run `pass-7`, after that run's sign-off.
+on the routed and final databases and on the GDS, as one of the project's own
+checks in `make signoff`, and it was not run on run `pass-10`.
+`make check-faults` checks that the stack check fails on a GDS with an M8
+shape and on a database with M8 wires and V7 vias. It was not run on run
+`pass-10`.
 
 Open items
 ----------
 
-The sign-off of run `pass-7` ended in SIGNOFF PASS. 28 checks passed, the
-goals check among them, and the lock, frozen, antenna, levels, faults and
-record checks did not apply. The die of 72,496 um2 now meets the 72,500 um2
-goal, which releases 1.0 to 1.3 missed at 74,660 um2. The project's own
-checks (scan shift, four-state, insertion delay, floorplan, stack and view)
-each ended in its pass line. Setup at SS has 6.5 ps of slack, on `c_parity`
-of bank 1, the endpoint that the patch stage's new buffer mended. Hold at FF
-has 0.4 ps, on the input path from `scan_in[2]` described under Port budgets,
-and 3.8 ps inside the block, on a scan path between the walk contexts. The DRC deck found no judged marker. The worst
-signal slew is 0.3103 ns at SS and 0.3027 ns at FF, against 0.32 ns.
+Run `pass-10` is not signed off. The timing checks of its sign-off (slack,
+clocks, electrical, SDC and constraint coverage) were run on its final
+database, and the rest of the sign-off was not. They fail on setup at SS, on the hold of one
+scan input at TT and FF, and on the spread of the core port registers'
+clock arrivals. The items below concern you, and the project's list of open
+items holds each of them. The electrical check passed, so no signal slew
+of run `pass-10` exceeds 0.32 ns at SS or FF, and its worst figures were not
+kept.
 
-.. list-table:: Open items, run pass-7, release 1.4
+.. list-table:: Open items, run pass-10, release 1.5
    :header-rows: 1
 
    * - Item
      - Figure
      - What it means for you
+   * - Setup at SS, functional mode
+     - -10.7 ps on 6 of 40,953 endpoints (31.3 ps in all), every one a clock
+       gate enable: the image-queue slot gates of banks 0 and 1 and the entry
+       gates of way 0's write buffer
+     - none at the ports, but the block does not yet meet 1.1 GHz at SS
+   * - Hold of `scan_in[3]` at TT and FF, both modes
+     - -2.2 ps at TT and -5.5 ps at FF, into the first flop of chain 3
+       (`u_move/u_alloc/entry_data[777]`)
+     - with the SDC's outside path of no delay the port misses hold, so you
+       must add delay on your side of the pin (see Port budgets)
+   * - Port registers of `core_clk` away from the mean arrival
+     - 48.5 ps at SS, 47.2 ps at TT and 47.0 ps at FF against 45.45 ps,
+       2 of 422 port registers
+     - the split under Port budgets is off by up to 3.0 ps on the ports
+       that reach such a register
    * - Walk time
-     - a mean walk of 32.12 cycles in the testbench workload against
-       24 cycles (finding R12 of the plan review)
+     - a mean walk of 32.1 cycles in the testbench workload on the RTL of
+       release 1.5 against 24 cycles (finding R12 of the plan review)
      - none at the ports, and the sustained allocation rate of 0.98 of rated
        still meets its goal of 0.97
 
-The walk time is not judged by a sign-off check, so it does not stop the
-SIGNOFF PASS. It stands on the project's list of open items with the
-testbench figure above. The DRC deck also found 98,686 markers in 16 rules
-that the kit's stock blocks break as well. The sign-off does not judge them,
-but your chip DRC will report them unless it waives the same rules. The deck
-judged 152 of the die's 759 windows, so a marker outside those windows would
-not have been found (see What was run).
+The walk time is not judged by a sign-off check. DRC and LVS were not run
+on run `pass-10`. The DRC
+deck also reports markers in rules that the kit's stock blocks break as well.
+The sign-off does not judge them, but your chip DRC will report them unless
+it waives the same rules. The deck judges 152 of the die's 759 windows, so a
+marker outside those windows would not be found (see What was run).
 
-Up to release 1.2 the trunk was routed at 64 nm on M6 and M7, twice the
-minimum width, and a trunk segment shorter than 641 nm then ended at both
-ends in an edge that the rules M6.W.3 and M7.W.3 forbid (an edge across a
-shape narrower than 641 nm whose length is an even multiple of the 32 nm
-minimum width). A second draw of DRC windows on the release 1.2 layout
-(`signoff run --only drc --seed 7`) found two such markers. Since release 1.3
-the patch stage routes the trunk at 96 nm, three times the minimum width, so
-the edge across a trunk wire is an odd multiple of the minimum whatever the
-segment's length. The final DEF of run `pass-7` holds four trunk segments on
-M6 shorter than 641 nm (144 to 240 nm long), and all four carry the 96 nm
-rule. The default draw of windows in the sign-off of run `pass-7` found no
-judged marker. After that sign-off, a second draw (`signoff run --only drc
---seed 7`) judged another 152 windows of the GDS of run `pass-7` and found no
-judged marker either.
+The patch stage routes the trunk at 96 nm on M6 and M7, three times the
+minimum width. The rules M6.W.3 and M7.W.3 forbid an edge across a shape
+narrower than 641 nm whose length is an even multiple of the 32 nm minimum
+width, so at twice the minimum a short trunk segment would end in such an
+edge at both ends. At three times the minimum the edge across a trunk wire
+is an odd multiple whatever the segment's length. The final DEF of run
+`pass-10` holds 11 trunk segments on M6 shorter than 641 nm (96 to 624 nm
+long) and 2 on M7 (320 and 448 nm long), and all of them carry the 96 nm
+rule.
 
-Note that neither 64 nor 96 nm is one of the widths that the technology LEF
-lists for M6 and M7 in its LEF58_WIDTHTABLE property (32, 160, 288, 416 and
-544 nm). The kit's rule deck and the detailed router accept the 96 nm trunk,
-but a chip DRC that enforces that table would report the 13 trunk nets.
+Note that 96 nm is not one of the widths that the technology LEF lists for M6
+and M7 in its LEF58_WIDTHTABLE property (32, 160, 288, 416 and 544 nm). The
+kit's rule deck and the detailed router accept the 96 nm trunk, but a chip DRC
+that enforces that table would report the 13 trunk nets.
 
 What was run
 ------------
 
 Each layout figure in this guide was read from the tool's own output as
-listed here, in the run that its table names. Every figure of run `pass-7`
-comes from its release build, whose sign-off was run with
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit `acf6396`
-and the committed views. The stages from the floorplan to routing were run
-as run `trial-5`, and each stage's input stamp was found to match the
-committed files before the ECO stages ran. Run `pass-7` made every stage from
-the floorplan on anew, so no layout figure of an earlier run remains except
-where a sentence compares with one. The budgets, modes and reset times are those of the SDC
-files and the specification.
+listed here, in the run that its table or sentence names. Every figure of run
+`pass-10` comes from its build of the RTL at commit `d694f5f`, and the views
+in `views/` are byte for byte those of that build. The sign-off's timing
+checks (slack, clocks, electrical, SDC and constraint coverage) were run on
+its final database ahead of the whole sign-off. The budgets, modes and reset
+times are those of the SDC files and the specification.
 
 .. list-table::
    :header-rows: 1
 
    * - Figures
      - Made by
-   * - Outline, utilization, front-end band, macro halo (`pass-7`)
-     - the floorplan stage's log and `flow/floorplan.tcl`, the floorplan
-       check, and the sign-off's die area
-   * - Die of releases 1.0 to 1.3 (`pass-3` to `pass-6`)
-     - the sign-off's die area in run `pass-6`
-   * - Pin map and supply pins (`pass-7`)
-     - `scripts/pin_map.py` on the final DEF of run `pass-7`, and the same
-       script's tables of run `pass-6` for the distances that the pins and
-       straps moved. The view check compared the 303 signal pins and the
-       supply straps of the abstract of run `pass-7` with its final database.
-       Whether the pins of the final database equal those of the floorplan
-       database of run `pass-7` pin for pin was not checked.
-   * - Power grid (`pass-7`)
+   * - Cells and flops, outline, utilization, front-end band, macro halo
+     - the logs of the floorplan and chain stitching stages, and
+       `flow/floorplan.tcl`
+   * - Timing through the ECO stages
+     - the logs and change summaries of the ECO, Vt swap and patch stages
+       (`flow/eco.tcl`, `flow/eco_swap.tcl`, `flow/eco_patch.tcl`)
+   * - Pin map and supply pins
+     - `scripts/pin_map.py` on the final DEF, with the strap count of each
+       net also counted in the abstract in `views/`
+   * - Power grid
      - the settings of the power grid stage (`flow/pdn.tcl`), and that
        stage's log for the via stacks left out on the southmost `VSS` rail
-   * - Clock tree structure and clock routing layers (`pass-7`)
-     - the settings of `flow/cts.tcl` and `flow/route.tcl`, the logs of the
-       clock tree and route stages, and the floorplan check's count of clock
-       gates (432)
-   * - Trunk rule and trunk segments (`pass-7`)
-     - the settings of `flow/eco_patch.tcl`, and the non-default rules and
-       the 13 trunk nets in the final DEF of run `pass-7`
-   * - Patch ECO (`pass-7`)
-     - the log and the change summary of the patch stage
-       (`flow/eco_patch.tcl`)
-   * - Committed views against the build's views (`pass-7`)
-     - a byte comparison of the files (`cmp`), and the sign-off's rebuilt
-       check of the committed views against the build
-   * - Timing model figures and their comparison with the block (`pass-7`)
-     - the Liberty of `make views` and `make check-views`
-       (`flow/views.tcl`, `scripts/check_views.py`) on the final database
-   * - Change of the timing models since release 1.3
-     - an arc-by-arc comparison of the Liberty files of runs `pass-6` and
-       `pass-7` at the first index of each table
-   * - Mean register arrivals, port register skew, clock pin slew at TT
-       (`pass-7`)
-     - the sign-off's clocks check, at SS, TT and FF
-   * - Flop and macro arrivals, insertion delay, clock pin slew at SS and FF
-       (`pass-7`)
-     - `make check-clock` (`scripts/check_clock.tcl`) in both modes at SS
-       and FF, on the extracted parasitics
-   * - Port slack, setup and hold (`pass-7`)
-     - the sign-off's slack check in both modes at SS, TT and FF, and its
-       table of endpoint slacks for the input paths
-   * - Signal slew (`pass-7`)
-     - the sign-off's electrical check
-   * - Power, current, IR drop (`pass-7`)
-     - the sign-off's power and IR checks on the activity of the testbench
-       run `test=workload`, with the current as the power divided by 0.7 V
-   * - Wire length by layer, routing (`pass-7`)
-     - the sign-off's routing check
-   * - DRC (`pass-7`)
-     - the sign-off's DRC check, on its default draw of windows
-   * - M6.W.3 markers of releases 1.2 to 1.4
-     - `signoff run --only drc --seed 7` on the GDS of release 1.2, after
-       the release 1.2 run, on the GDS of release 1.3 after its release
-       run, and on the GDS of run `pass-7` after its sign-off
-   * - Walk time and allocation rate (`pass-7`)
-     - the sign-off's testbench figures and goals check, and the project's
-       list of open items (`signoff/pending`)
-   * - Chain lengths (`pass-2` to `pass-7`)
-     - the chain report of the reorder stage and the scan shift simulation
-       (`scripts/scan_sim.sh`) of the final netlist, which passed on all
-       nine chains and checks each chain's inversion
-   * - Stack (`pass-7`)
-     - `scripts/check_stack.py` through `make check-stack`
+   * - Clock tree structure, clock routing layers and clock gates
+     - the settings of `flow/cts.tcl` and `flow/route.tcl`, the log of the
+       clock tree stage, and a count of the clock gate instances in the
+       final database
+   * - Trunk rule and trunk segments
+     - the settings of `flow/eco_patch.tcl`, and the non-default rule and
+       the wires of the 13 trunk nets in the final DEF
+   * - Committed views against the build's views
+     - a byte comparison of the files (`cmp`)
+   * - Timing model figures
+     - the Liberty files of `make views` (`flow/views.tcl`)
+   * - Change of the timing models since release 1.4
+     - an arc-by-arc comparison of the Liberty files of release 1.4 and of
+       run `pass-10` at the first index of each table
+   * - Mean register arrivals, port register spread, clock pin slew at TT,
+       setup and hold of the sign-off
+     - the sign-off's clocks and slack checks in both modes at SS, TT and FF
+   * - Late flop and macro arrivals at SS and FF
+     - an OpenSTA session of each corner on the final database with its
+       extracted parasitics and the functional SDC, as `make check-clock`
+       loads them
+   * - Port slack not given by the sign-off
+     - an OpenSTA session on the final database with its extracted
+       parasitics at SS and FF and the SDC of each mode
+   * - Wire length by layer, router violations
+     - the detailed router's report in the patch stage's log
+   * - Chain lengths
+     - the chain report of the reorder stage
+   * - Walk time and allocation rate
+     - the project's list of open items (`signoff/pending`)
    * - Seven-metal platform
      - the output lines of `flow/make_platform.py`
 
-After the sign-off, `signoff run signoff/sf_slice.toml --release` on a clean
-checkout of commit `efeae1f`, which adds the recorded figures and the
-pictures and changes no input of the flow, ended in SIGNOFF PASS with
-29 checks passed.
+The following were not run, or were run in part, on run `pass-10`:
 
-The following were not run or were run in part:
-
+* The whole sign-off, with its DRC, LVS, routing, power and IR checks, and
+  the project's own checks (scan shift, four-state, insertion delay,
+  floorplan, stack and view).
+* `make check-faults` and `make check-views-faults`.
 * A timing model at TT and a timing model of the shift mode.
-* The SDC files of the views and their check, on a final database.
-* The clock check at TT. The sign-off's clocks check gives the mean arrivals
-  and the clock pin slew at TT.
-* A dynamic IR drop analysis. The IR figures are static, with ideal supplies
-  at the block's pins.
+* The late flop and macro arrivals at TT.
+* A dynamic IR drop analysis. The IR figures of the sign-off are static, with
+  ideal supplies at the block's pins.
 * A top-level timing run that reads a model through a wrapper netlist.
-* The DRC deck ran on 152 of the die's 759 windows, with the macros as black
-  boxes. The kit has no LVS deck, so LVS traced the GDS metal to the cells'
+* The DRC deck runs on 152 of the die's 759 windows, with the macros as black
+  boxes. The kit has no LVS deck, so LVS traces the GDS metal to the cells'
   pins without extracting devices. The kit has no antenna rules.
-* The sign-off's routing check held the trunk nets to the default spacing
+* The sign-off's routing check holds the trunk nets to the default spacing
   and not to their own rule.
-* The equivalence and RTL checks compared the design with `scan_en` and
-  `test_mode` at 0 only, and did not compare the scan outputs. In the RTL
-  check, 224 of 59,167 compare points rest on 20,000 random cycles and not
-  on a proof.
-* The sign-off's lock check did not apply in the checkout of run `pass-7`,
-  which had no locked limits beside it to compare with. `signoff run --only
-  lock` on the project's own checkout, with the same limits file, passed.
+* The equivalence and RTL checks compare the design with `scan_en` and
+  `test_mode` at 0 only, and do not compare the scan outputs.
