@@ -754,7 +754,8 @@ port.
      - up to 8 clock gates or group buffers each, at their centre
    * - Gate feeds and group buffers
      - BUFx12f SLVT
-     - at the centre of their flops
+     - a feed at the centre of up to 8 gate copies, a group buffer at the
+       centre of its flops
    * - Leaves
      - BUFx8 or BUFx12f SLVT below a group buffer, ICGx8DC SLVT below a gate feed
      - about 16 flops each, at k-means centres
@@ -791,8 +792,10 @@ two levels below a gate took 85 ps and up to 110 ps, against 20 to 36 ps for
 each of the stages that replace them.
 
 Below a clock gate the leaves are copies of the gate, each with the gate's
-enable and test enable, and a buffer in the gate's place (the gate feed)
-drives them. The gate's clock then leads its flops by the gate's own delay.
+enable and test enable. The copies are cut into bands of at most eight by
+height, and a buffer at the centre of each band (a gate feed) drives them,
+since one BUFx12f feeding the 16 copies of a row register's gate gave 123 ps
+of slew at their clock pins. The gate's clock then leads its flops by the gate's own delay.
 With the gate above leaf buffers, as up to run `pass-10`, its clock led its
 flops by about 130 ps at SS, and with about 75 ps of enable setup the enables
 launched from flops of the late clock missed setup by up to 10.7 ps on that

@@ -399,8 +399,8 @@ estimate_parasitics -placement
 # gate, which took up to 110 ps below the gate in a trial.
 # A sparse net gets a leaf for every 40 um of its sinks' half-perimeter as well. In run pass-8 two gate clones with
 # 15 and 16 flops spread over about 110 um each had one leaf, which gave 94 ps and 81 ps of slew at SS.
-# A clock gate is copied to the centre of each of its clusters and drives the flops there itself, and a buffer in
-# its place drives the copies. A gate above its leaf buffers took its clock about 130 ps ahead of its flops in run
+# A clock gate is copied to the centre of each of its clusters and drives the flops there itself, and buffers at
+# the centres of the copies drive them. A gate above its leaf buffers took its clock about 130 ps ahead of its flops in run
 # pass-10, and its enable, launched from flops of that late clock, missed setup by up to 10.7 ps at SS. A gate at the
 # leaf is only its own delay ahead of its flops.
 set leaf_size 16
@@ -408,6 +408,7 @@ set leaf_span 40.0
 set leaves 0
 set gate_feeds 0
 set gate_leaves 0
+set feed_size 8
 foreach name $local_nets {
   set net [$block findNet $name]
   set sinks {}
@@ -456,11 +457,9 @@ foreach name $local_nets {
   }
   set driver [net_driver $net]
   if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
-    lassign [pin_location [$driver findITerm CLK]] x y
-    set feed [add_clock_buffer clock_gate_$gate_feeds BUFx12f_ASAP7_75t_SL $x $y [[$driver findITerm CLK] getNet]]
+    set clock_input [[$driver findITerm CLK] getNet]
     [$driver findITerm CLK] disconnect
-    [$driver findITerm CLK] connect $feed
-    incr gate_feeds
+    set copies {}
     set index 0
     dict for {cluster members} $assigned {
       lassign [lindex $centres $index] x y
@@ -471,7 +470,6 @@ foreach name $local_nets {
         foreach pin {ENA SE} {
           [$gate findITerm $pin] connect [[$driver findITerm $pin] getNet]
         }
-        [$gate findITerm CLK] connect $feed
         set gated [odb::dbNet_create $block ${name}_leaf$index]
         $gated setSigType CLOCK
         [$gate findITerm GCLK] connect $gated
@@ -484,7 +482,24 @@ foreach name $local_nets {
       }
       $gate setLocation [expr {round($x * $dbu) - [[$gate getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
       $gate setPlacementStatus PLACED
+      lappend copies [list $y $x $gate]
       incr index
+    }
+
+    # Feed the copies in bands of at most 8 by height, each band from a buffer at its centre
+    # In the first build of run pass-11 one BUFx12f fed the 16 copies of a bank's row register gate, 116 fF, with
+    # 123 ps of slew at their clock pins, and those flops were the latest of the tree.
+    set copies [lsort -real -index 0 $copies]
+    set bands [expr {int(ceil([llength $copies] / double($feed_size)))}]
+    for {set band 0} {$band < $bands} {incr band} {
+      set members [lrange $copies [expr {$band * [llength $copies] / $bands}] [expr {($band + 1) * [llength $copies] / $bands - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+      set feed [add_clock_buffer clock_gate_$gate_feeds BUFx12f_ASAP7_75t_SL $x $y $clock_input]
+      foreach member $members {
+        [[lindex $member 2] findITerm CLK] connect $feed
+      }
+      incr gate_feeds
     }
     continue
   }
@@ -503,7 +518,7 @@ foreach name $local_nets {
   }
 }
 puts "Drove the free-running flops through $leaves leaf buffers"
-puts "Fed $gate_feeds clock gates through buffers in their place, and added $gate_leaves copies at their leaves"
+puts "Added $gate_leaves copies of clock gates at their leaves, fed through $gate_feeds buffers"
 
 # Time the built tree
 set ::clock_tree_built 1
