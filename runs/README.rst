@@ -166,15 +166,31 @@ below the table explain the runs that decided something.
    * - `pass-10`
      - release 1.5 RTL with the bank merge relief and without unused FIFO
        flags (`d694f5f`)
-     - detailed route; the ECO stage was running at the time of writing
-     - -32.2 extracted before the ECO (-29.1 at global route after repair,
-       -1.9 at placement, -0.4 after the clock tree)
-     - -0.27
-     - -13.6 extracted before the ECO
+     - final database, GDS and views; the sign-off's timing groups only
+     - -10.7 by the sign-off on the final database (-32.2 extracted before the
+       ECO, -29.1 at global route after repair, -1.9 at placement, -0.4 after
+       the clock tree)
+     - -0.031 by the sign-off
+     - -5.5 by the sign-off at FF, from `scan_in[3]` (-13.6 extracted before
+       the ECO)
      - 0
      - 0 (router)
      - 108,656 synthesized
      - not measured (39,196 um2 of design area with the macros at detailed
+       route)
+   * - `pass-11`
+     - release 1.5 RTL of run `pass-10` (`d694f5f`); clock gates at their
+       leaves, chain ends near the port registers' mean arrival, port hold
+       margin in the ECO
+     - detailed route; stopped in the ECO stage
+     - -24.1 at global route after repair (-63.6 before it, +0.4 after the
+       clock tree)
+     - -0.091
+     - +10.0 at global route after repair
+     - 0
+     - 0 (router)
+     - 108,656 synthesized
+     - not measured (39,654 um2 of design area with the macros at detailed
        route)
    * - `trial-5`
      - frozen RTL; pass-3 core with a 0.108 and 0.27 um core-to-die margin
@@ -229,6 +245,11 @@ Records
   1.5 through the clock tree, the split of sparse leaf nets against the clock
   pin slew, the crossing check that now passes, and bank 0's syndrome path
   that stopped the run.
-* `pass-10`: release 1.5 with the bank merge relief through detailed routing:
-  the first start that broke the utilization target, the placement, clock
-  tree and global-route figures, and what was not run.
+* `pass-10.rst`: release 1.5 with the bank merge relief through the final
+  database and the views: the first start that broke the utilization target,
+  the ECO, Vt swap and patch stages with the split of nets over the slew
+  limit, the sign-off's timing groups and their three misses, and what was
+  not run.
+* `pass-11.rst`: the clock gates copied to their leaves with banded feed
+  buffers, the chain ends at the port registers' mean arrival, and the
+  figures through detailed routing.

@@ -23,9 +23,20 @@ groups on that database fail on setup (-10.7 ps at SS on six clock-gate
 enables), hold (-5.5 ps at FF from `scan_in[3]`) and port register skew
 (48.5 ps against 45.45 ps), as `signoff/pending` lists, so release 1.5 is not
 signed off. The whole `make signoff` of release 1.5, with its DRC, LVS, IR,
-crossing, clock-slew and view checks, was not run (`runs/pass-10.rst`). The
-table gives run `pass-10` where it measured release 1.5, and release 1.4 (run
-`pass-7`, on the RTL before these changes) elsewhere. The picture is the
+crossing, clock-slew and view checks, was not run (`runs/pass-10.rst`).
+
+The flow of this checkout differs from that of run `pass-10` (commit
+`321941c`) against those three misses. Each clock gate is copied to its leaf
+clusters and drives its flops itself, each core chain ends on flops clocked
+near the data port registers' mean arrival, and the ECO stage repairs hold on
+the input paths from the ports with 10 ps more margin. Its layout run
+`pass-11` did not finish. It was stopped in its ECO stage, after a detailed
+route without violations (`runs/pass-11.rst`), so no
+figure of the final layout of this flow exists yet. The last layout that
+finished is run `pass-10` (flow at commit `321941c`, RTL at `d694f5f`), and
+the last that signed off is release 1.4's run `pass-7` (commit `acf6396`).
+The table gives run `pass-10` where it measured release 1.5, and release 1.4
+(run `pass-7`, on the RTL before these changes) elsewhere. The picture is the
 final database of run `pass-7`.
 
 ## Targets and results
@@ -99,6 +110,12 @@ Open:
   `scan_in[3]` in both modes, and two port registers 48.5 ps from the mean
   against 45.45 ps. Electrical, sdc and constrained passed. The other checks
   of the sign-off and the project's own checks were not run on this layout.
+- Run `pass-11` of the present flow, which has to show whether the clock
+  gates at their leaves, the chain ends and the port hold margin mend those
+  misses, then `make signoff` on its final database and views from it in
+  place of those in `views/`. At global route after repair it read -24.1 ps
+  (TNS -91 ps), where run `pass-10` read -29.1 ps (TNS -367 ps), and the
+  slot gate enables missed by 6.7 ps where they missed by 23.0 ps.
 - The walk time of review finding R12 (32.1 cycles against 24 in the
   workload, `signoff/pending`). The statement of work's target, the
   allocation rate, is met at 0.98 of rated.
@@ -131,6 +148,13 @@ Weaknesses that no check fails on:
 - The interface's statement that an APB transfer answered at least two `pclk`
   cycles before the core reset takes effect completes normally was read from
   `sf_apb_completer` and was not simulated.
+- The change summary of the patch stage (`patch_changes.txt` in the build)
+  counts a buffer under "Buffers added" for every net that the stage looked
+  at, also one that it kept because it has fewer than eight loads. In run
+  `pass-10` only bank 2's `net11680` was split (`runs/pass-10.rst`).
+- The leaf copies of the clock gates give each gate enable up to 16 loads,
+  which the clock tree stage's repair has to buffer (setup read -168.9 ps on
+  the enables before that repair in run `pass-11`).
 - Of release 1.4 (run `pass-7`): hold at FF had 0.4 ps of slack on the input
   path from `scan_in[2]`; the die-area goal is met by the core-to-die margin,
   with 14 via stacks of the southmost `VSS` rail left out under the
