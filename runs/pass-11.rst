@@ -116,6 +116,47 @@ Detailed routing converged to no violation in nine iterations (55,323,
    Detailed route left 0 violations
    Design area 39654 um^2 55% utilization.
 
+ECO stage, before its repair
+----------------------------
+
+The ECO stage extracted the routed database in 251 s and read, before its
+repair:
+
+::
+
+   ECO before: setup -28.0 ps (TNS -3275.7 ps, 199 endpoints) at SS, hold -2.8 ps (TNS -3.6 ps, 3 endpoints) at FF, 72 and 76 slew misses at SS and FF
+   gen_way[0].u_writes/gen_entry[1].entry_code[13]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1124.98 1153.01  -28.04 (VIOLATED)
+   gen_bank[1].u_bank/c_syndrome[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1113.52 1133.09  -19.57 (VIOLATED)
+   gen_bank[0].u_bank/u_queue/gen_entry[0].gen_slot[2].u_gate/u_cell/ENA (ICGx8DC_ASAP7_75t_SL) 1052.84 1069.56  -16.72 (VIOLATED)
+   gen_bank[3].u_bank/c_parity$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1135.30 1151.36  -16.05 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage, before its repair
+     - Run `pass-10`
+     - Run `pass-11`
+   * - Worst setup at SS
+     - -32.2 ps (bank 3's parity)
+     - -28.0 ps (way 0's write buffer entries)
+   * - Setup TNS at SS, endpoints
+     - -266.7 ps, 39
+     - -3275.7 ps, 199
+   * - Worst image-queue slot gate enable
+     - -31.0 ps
+     - -16.7 ps
+   * - Hold at FF
+     - -13.6 ps
+     - -2.8 ps
+   * - Slew misses at SS and FF
+     - 86 and 108
+     - 72 and 76
+
+The slot gate enables gained about 14 ps, but way 0's write-buffer entry
+codes, reached from the stage-C hit logic through `hit_push` and the entry
+select, now miss on 170 of the 199 endpoints, which run `pass-10` did not show
+at this point. They were not examined.
+
 What was not run
 ----------------
 
