@@ -99,7 +99,7 @@ model` passes, and `make model-counterexamples` finds all 18 faulty rules);
 the specification, the interface description, the review table (findings R18
 to R20) and the integration notes; the power grid with its strap-end feed in
 the sign-off configuration, and the hand-off SDC of each mode written by
-`write_sdc` with its check. CI's test command last passed on a clean checkout of commit `d95f7f9`.
+`write_sdc` with its check. CI's test command last passed on a clean checkout of commit `407dd45`; the commits after it change `README.md` and `runs/pass-11.rst` only.
 
 Open:
 - Release 1.5 on the final database of run `pass-10`, by the sign-off's
@@ -115,7 +115,9 @@ Open:
   misses, then `make signoff` on its final database and views from it in
   place of those in `views/`. At global route after repair it read -24.1 ps
   (TNS -91 ps), where run `pass-10` read -29.1 ps (TNS -367 ps), and the
-  slot gate enables missed by 6.7 ps where they missed by 23.0 ps.
+  slot gate enables missed by 6.7 ps where they missed by 23.0 ps. Before
+  the ECO stage's repair it read -28.0 ps on 199 endpoints, 170 of them way
+  0's write-buffer entry codes, which were not examined.
 - The walk time of review finding R12 (32.1 cycles against 24 in the
   workload, `signoff/pending`). The statement of work's target, the
   allocation rate, is met at 0.98 of rated.
